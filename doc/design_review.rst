@@ -1,0 +1,227 @@
+Grayling-MGT design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each of them looked for
+one kind of fault across the whole design: faults in ordinary operation, faults
+at limits, errors and mode changes, and faults in the budgets. They worked
+concrete cases through the plan step by step, recomputed its area, pin and
+timing budgets, and reported only faults that they could show with a failing
+case. The plan was then fixed. A second reading of the plan against the
+requirements, also without running anything, gave S1 to S4 (the command
+handshake across resets, credits across a core reset and dropped
+descriptors).
+
+The fixes below are part of *Grayling-MGT specification*. Serious findings lose
+or corrupt data, break order or hang the block. Minor ones cost rate or margin
+or would fail a sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A walker whose lane has no credit puts its copy in the pending slot and
+       reads the next entry. That entry returns while the slot is still full,
+       the walker reads again anyway, and the third entry overwrites the
+       second before its copy is sent.
+     - serious
+     - The next read issues only at an edge where the entry register frees:
+       the copy is loaded, suppressed or moved into a pending slot that was
+       empty at the start of the cycle.
+     - test=starve
+   * - R2
+     - A group has one entry, port 3 with source prune. Packets A, B and C
+       arrive back to back and B comes from port 3. A waits for a busy lane,
+       B's copy is pruned and B retires, and C, now without a predecessor,
+       sends to port 3 ahead of A.
+     - serious
+     - A walker retires only after its predecessor, and a copy counts as sent
+       only once it is loaded into a lane register.
+     - test=order, model checking
+   * - R3
+     - B's predecessor lookup names walker A in the cycle A retires. A's slot
+       is reused for C, which links behind B, and B and C then wait for each
+       other. A check on the busy bit of a reused slot fails the same way.
+     - serious
+     - Lookups take only walkers that stay active after the edge's
+       retirements. Each link has a valid bit cleared by its predecessor's
+       retire pulse, which wins over a link written at the same edge. No link
+       or deferred-free set tests whether a slot is busy.
+     - test=order, model checking
+   * - R4
+     - With walkers allocated at the head read and every walker busy, the
+       registered ``desc_ready`` has already let in a descriptor that has no
+       walker to go to. In light traffic, a descriptor that reads head X just
+       before X's unlink reaches the macro is missing from the snapshot, X is
+       freed at once and the packet walks the free list.
+     - serious
+     - A walker is reserved when its descriptor is accepted and is active from
+       that edge. ``desc_ready`` is high only when a walker is free for the
+       next descriptor.
+     - test=workload, test=splice
+   * - R5
+     - Every insert and delete reads and rewrites the head, and nothing shares
+       the head macros between commands and descriptors. With a descriptor to
+       one head macro every cycle, either the command never ends or an
+       accepted descriptor is pushed out.
+     - serious
+     - The splice engine books a head slot, and the intake holds
+       ``desc_ready`` low for the one edge that would collide with it.
+     - test=splice
+   * - R6
+     - The order rule spaces one group's packets about a hop apart, so one
+       busy group with 8-entry chains gives about 1.4 copies a cycle at any
+       walker count, and 3-entry chains cap the rate at 3 because one
+       descriptor is taken per cycle.
+     - minor
+     - None in the design. The specification states the workload that the
+       rate target applies to (many groups, chains of at least 4 entries,
+       round trip within the credit count) and reports the single-group
+       figure.
+     - test=workload, test=single_group
+   * - R7
+     - 16 credits per lane hold four copies a cycle only up to a 12-cycle
+       credit round trip. At 16 cycles the lanes give 3.76 copies a cycle and
+       at 20 cycles 3.05.
+     - minor
+     - Reset value 32, and the specification states the round trip that it
+       covers (28 cycles).
+     - test=workload
+   * - R8
+     - After an odd number of commands both toggles are 1. A core reset sets
+       the core's toggle to 0, and after initialisation the core takes the
+       difference for a new request and runs the last command again on the
+       fresh table. A management reset in mid-command makes the core see a
+       second toggle, and a command written right after it is never run.
+     - serious
+     - Each reset crosses into the other domain as a level, each side returns
+       its toggle to 0 on the other side's reset, and a command cut by a core
+       reset ends as aborted. The admission rule was later changed by S1 and
+       S4.
+     - test=core_reset, test=mgmt_reset
+   * - R9
+     - Lane 2 has no credits, so walker 6's clock gate stays closed through a
+       20-cycle reset. The synchronous reset never reaches it, and after
+       initialisation the walker sends a copy from before the reset and walks
+       a free-list pointer.
+     - serious
+     - The synchronised reset is ORed into every clock gate's enable.
+     - test=core_reset
+   * - R10
+     - A double error turns entry B's next pointer into B. The walker loops
+       for good, stays in every later deferred-free set until the queue fills
+       and commands hang, and holds up its group until the intake stops.
+     - serious
+     - An uncorrectable entry ends the walk with no copy, a walk ends after
+       4,096 entries, commands end before writing, and a free list closes at
+       an uncorrectable entry. Each is counted.
+     - test=errors
+   * - R11
+     - Lane 0 sends 16 copies while the egress side is paused. A core reset
+       restores 16 credits, the 16 returns then arrive, and the lane holds 32
+       credits for 16 buffers.
+     - serious
+     - The credit counters and the initial count are reset only at power-up,
+       count through a reset of one domain, and can be reloaded by command.
+     - test=core_reset
+   * - R12
+     - ``desc_ready`` and ``reg_ack`` stay high for two edges after their
+       reset pin falls, until the synchronised reset clears them. A descriptor
+       taken then is lost with the packets in flight and is not counted.
+     - minor
+     - Both outputs are ANDed with their raw reset pin, under the bound on
+       asynchronous inputs.
+     - test=core_reset, test=mgmt_reset
+   * - R13
+     - Below the band and the heads the centre column has about 8,500 um2,
+       while the walkers, arbiters and lanes need about 9,700 um2 of cells
+       before the clock tree, hold buffers and repair. The band and the strips
+       below the wings stay nearly empty, and H3 (SEC-DED and up to 230 um of
+       wire) comes to about 770 ps.
+     - serious
+     - The macro row goes directly under a 32 um band, the walker region
+       takes everything below it, regions are sized from the first
+       synthesis's area per module, and SEC-DED moves into H2 (about 700 ps)
+       so that H3 is transport only.
+     - placement report
+   * - R14
+     - The macro halo narrows a 14 um channel to about 10 um of row, and the
+       tap step places no taps in rows under 14 um, so the 30 um tap rule
+       fails in every channel.
+     - minor
+     - A script places a tap in every channel row segment, and the floorplan
+       check counts them.
+     - early sign-off
+   * - R15
+     - A macro clock pin of 25 fF, about 50 flops' worth, added to a leaf
+       that already carries 15 to 20 fF breaks the 60 ps clock slew limit and
+       delays that leaf's flops by about 25 ps.
+     - minor
+     - Each SRAM pair gets its own leaf buffer from its neighbours' tree node
+       before timing repair.
+     - clock report of the first full sign-off
+   * - R16
+     - The head stage (head macro output, 26-bit SEC-DED and the write into a
+       walker context) comes to about 870 ps of the 888 ps period.
+     - minor
+     - The predecessor lookup moves a cycle earlier, and a central head
+       return register ends the head stage. The context is written one edge
+       later together with the first arbiter output, and the first copy stays
+       at 8 cycles.
+     - test=latency, placement report
+   * - R17
+     - Fed along every M9 strap, the IR analysis shows under 1% on any grid
+       and says nothing about this one.
+     - minor
+     - Each rail is fed at the chip's bump sites over the block.
+     - IR analysis with bump sources
+   * - S1
+     - A management reset lands halfway through a 2,000-cycle insert walk. The
+       core was working from data held in the management domain, which the
+       reset clears. Both toggles then read 0 while the core is still busy,
+       so the next command is let in too early. Separately, after one normal
+       command both toggles rest at 1, and the rule "both toggles read 0"
+       refuses every later command.
+     - serious
+     - The core copies the command when it starts. A command is admitted
+       only when the toggles are equal and the synchronised core-busy level
+       is low.
+     - test=mgmt_reset
+   * - S2
+     - A lane grant in the cycle in which the synchronised core reset becomes
+       active takes a credit while the reset clears the lane register, so no
+       copy leaves for it. Credit port registers cleared by the core reset
+       drop the returns that arrive during it. Each core reset in traffic
+       loses credits for good.
+     - serious
+     - No lane register loads and no credit is taken while the core is in
+       reset. The credit port registers are reset only at power-up and count
+       through a core reset.
+     - test=core_reset
+   * - S3
+     - With the head return register in place, packet A of a group is still
+       sending. B of the same group reads an empty head and is dropped, and C
+       then links behind B. B's walker is freed at once, and its retire pulse
+       clears C's link while A is still active, so C sends to port 7 before A
+       does.
+     - serious
+     - A dropped descriptor's walker sends nothing and retires by the normal
+       rule, after its predecessor.
+     - test=order, model checking
+   * - S4
+     - A core reset a few core cycles long (4 cycles are 3.6 ns) falls
+       between two ``mgmt_clk`` edges, and the management side never sees it.
+       Its request toggle stays at 1 while the core's acknowledge toggle
+       returns to 0, and after initialisation the core takes the difference
+       for a request and runs the last command again.
+     - serious
+     - The core-down level lasts through the 512-cycle initialisation, so
+       the management side always sees it. The core ignores requests until
+       it has seen the request toggle equal to its own.
+     - test=core_reset

@@ -1,0 +1,1006 @@
+Grayling-MGT specification
+==========================
+
+Grayling-MGT is the multicast group replication table of the chassis switch
+traffic manager. The traffic manager carries two of them, one per ingress pipe.
+A packet descriptor names one of 2,048 multicast groups. The block walks that
+group's chain of replication entries and sends one replication (a copy) per
+entry to the egress queue manager, on four lanes with credit flow control.
+Table commands from a register port insert and delete entries while packets are
+being walked.
+
+The block is built flat in ASAP7 with a 1.125 GHz core clock (``clk``), a
+250 MHz management clock (``mgmt_clk``) that is asynchronous to it, 24 SRAM
+macros and about 85,000 standard cells. Its ports, registers and commands, and
+what is seen at them, are specified in *Grayling-MGT interface*.
+
+
+Function
+--------
+
+Each group is a singly linked chain of 64-bit entries (57 data bits and
+SEC-DED), sorted by egress port. The group head holds the pointer to the first
+entry and the entry count. The 4,096 entries are shared by all groups.
+
+The block has these units (module names in parentheses):
+
+- **Intake** (``intake``, with the head memories in ``head_table``). It takes
+  descriptors over valid/ready, reserves a walker for each one at acceptance,
+  links the packet behind the youngest active walker of the same group and
+  reads the group head.
+- **Walker pool** (``walker_pool``, ``WALKERS`` copies of ``walker``). Each
+  walker holds one packet's walk and has at most one entry read in flight.
+- **Bank arbiters** (``bank_arbiter``). One per logical bank, each granting one
+  access per cycle.
+- **Entry banks** (``entry_bank``, 8 copies). Two 256x64 macros each, with the
+  sub-bank select, SEC-DED correction and the bank return register.
+- **Replication lanes** (``lane_output``, 4 copies). A lane register and a
+  credit counter each.
+- **Splice engine** (``splice_engine``). It executes table commands one at a
+  time, keeps the free lists and the deferred-free queue, and initialises the
+  tables after a core reset.
+- **Register port** (``reg_port``). The register file on ``mgmt_clk`` and the
+  command handshake into the core.
+- **Event counters** (``stat_counters``). Twelve 32-bit counters, read by
+  command.
+- **Pass-through** (``pass_through``). A neighbouring unit's 576-bit bus with
+  three flop stages.
+
+Common pieces are the SEC-DED encoders and decoders (``secded64_encode``,
+``secded64_decode``, ``secded32_encode``, ``secded32_decode``), ``rr_arbiter``
+and ``reset_sync``. Every clock gate, synchroniser and SRAM macro sits behind a
+wrapper (``clock_gate``, ``sync_2ff``, ``sram_256x64``, ``sram_256x32``).
+
+The walker count ``WALKERS`` sets the area. It is 40, and the design is correct
+for any value from 16 to 48. At 40 walkers the walkers ask for about eight
+reads a cycle, and the sustained rate is bound by the four lanes.
+
+
+Pipeline
+--------
+
+A walker is active from the edge at which its descriptor is accepted (the
+walker is reserved then) until its retire pulse. The table gives the
+uncontended path of one descriptor, counting rising ``clk`` edges from
+acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 84
+
+   * - edge
+     - stage
+     - register loaded at that edge, and the work of the cycle before it
+   * - 0
+     -
+     - Intake register. The descriptor is accepted and walker W is reserved.
+   * - 1
+     -
+     - The head macro captures the group's row, addressed from the intake
+       register. The intake stage-1 register takes the descriptor, W and the
+       predecessor link from the lookup run in the cycle before. The walker
+       directory records W as the tail of the group.
+   * - 2
+     -
+     - Head return register, in the centre: the head word after the 8:1
+       macro select and SEC-DED correction, with the descriptor, W and the
+       link.
+   * - 3
+     - H0 issue
+     - Bank arbiter output register (address, write data, sub-bank bit, tag):
+       W's first read, arbitrated from the head return register. W's context
+       is written at the same edge, with its read in flight if granted and
+       pending if not.
+   * - 4
+     - H1 transport
+     - The entry macro captures the address, over the wire from the centre to
+       the farthest macro.
+   * - 5
+     - H2 read
+     - Bank return register beside the macros: macro clock to output,
+       sub-bank select and SEC-DED correction.
+   * - 6
+     - H3 return
+     - Walker entry register, over the return bus, in the walker whose tag
+       matches.
+   * - 7
+     - H4 decide
+     - Lane register and the walker's next request: order check and lane
+       arbitration, straight from the entry register.
+   * - 8
+     -
+     - The egress queue manager samples the first copy.
+
+The walker's next read is arbitrated in the cycle before edge 8 and loads the
+arbiter output register at edge 8, so the hop (walker request to walker
+request) is exactly five cycles. Consecutive copies of a lone packet leave its
+lane five cycles apart. The first copy is sampled eight edges after
+acceptance, one cycle inside the specification's limit of nine.
+
+We added the head return register because of review finding R16. In the
+first design the head word went from the macro through the select, the 26-bit
+correction and into one of 40 walker contexts in a single cycle, about 870 ps
+of the 888 ps period. With the register, the head stage ends at a single
+central register, and the fan-out to the contexts moves into the next cycle.
+The first read is arbitrated from that register, so the context is written at
+edge 3 together with the first arbiter output, and the first copy stays at
+edge 8. In the bank arbiter the head return register ranks below the splice
+engine and above the walkers. A first read that is not granted stays pending
+in the context and competes with the other walkers from then on.
+
+Walkers see splice and initialisation accesses only as contention for
+bank slots at H0.
+
+
+Data formats
+------------
+
+The field layouts of the descriptor, the replication word, the entry and head
+data and the entry pointer are given in *Grayling-MGT interface*, section
+Formats. The memories hold them as follows.
+
+- A stored entry word is ``{check[6:0], d[56:0]}``. A stored head word is
+  ``{check[5:0], h[25:0]}``.
+- An entry with the last flag set has next pointer 0, and the pointer is never
+  followed.
+- A head with valid 0 marks an empty group, with pointer and count 0. The
+  all-zero head word is a clean empty head.
+- A free entry holds only its next pointer (the next free entry of the same
+  bank) and the last flag (set on the final free entry). Its other fields are
+  0.
+- Pointer bits 2 to 0 select the logical bank, which spreads consecutive
+  allocations over the banks. Bits 11 to 3 are the index inside the bank. Of
+  these, bit 3 selects the sub-bank macro and bits 11 to 4 the macro row.
+- Group bits 10 to 8 select the head macro and bits 7 to 0 its row.
+
+SEC-DED
+~~~~~~~
+
+Entries and heads use the same extended Hamming construction.
+
+- The data bits d0, d1, d2 and so on are given Hamming positions 3, 5, 6, 7,
+  9, 10 and so on, which are the integers from 3 upward that are not powers of
+  two, in ascending order. The 57 entry bits fill positions 3 to 63 and the 26
+  head bits fill positions 3 to 31.
+- Check bit i, for i from 0 to K-1 (K is 6 for entries and 5 for heads), is
+  the XOR of the data bits whose position has bit i set.
+- Check bit K is the XOR of all data bits and check bits 0 to K-1.
+
+To decode, the syndrome s is the stored check bits 0 to K-1 XOR the check bits
+recomputed from the stored data, and q is the XOR of all stored bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - syndrome and parity
+     - result
+   * - s = 0, q = 0
+     - Clean.
+   * - q = 1
+     - Single error, corrected and counted as corrected. With s = 0 the error
+       is check bit K, with s a power of two 2^i it is check bit i, and
+       otherwise the data bit at position s is inverted.
+   * - s /= 0, q = 0
+     - Double error, counted as uncorrectable. The data is not used.
+
+Known answers for checking an encoder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - data
+     - stored word
+     - note
+   * - entry d = 0x1 (d0 only)
+     - 0x8600000000000001
+     - check bits 0, 1 and 6
+   * - entry d = 0x008 (next pointer 8)
+     - 0x0E00000000000008
+     - free entry, bank 0 index 0, after initialisation
+   * - head h = 0x1 (h0 only)
+     - 0x8C000001
+     - check bits 0, 1 and 5
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 22 10 30
+
+   * - memory
+     - wrapper
+     - macro (size)
+     - count
+     - organisation
+   * - entry banks
+     - ``sram_256x64``
+     - ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 16
+     - 8 logical banks of 512 entries, two macros each
+   * - group heads
+     - ``sram_256x32``
+     - ``fakeram7_256x32`` (8.36 x 42.0 um)
+     - 8
+     - 2,048 heads, 256 per macro
+
+The new memory release no longer offers the 256x128 shape that the eight banks
+were first planned on, so each logical bank is built from two 256x64 macros
+split on the low bit of the bank index (pointer bit 3). Sub-bank 0 holds the
+even indexes of its bank and sub-bank 1 the odd ones. The bank count, hop and
+first-copy latency are unchanged. The cost is the sub-bank select in H2 and
+twice as many macros for the return path to collect from.
+
+Logical bank to macro mapping (instance paths below the top, ``grayling_mgt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 26 56
+
+   * - bank
+     - sub-bank
+     - pointer bits
+     - instance
+   * - 0
+     - 0
+     - p[2:0] = 0, p[3] = 0
+     - ``g_bank[0].u_entry_bank.u_sram_sub0.u_macro``
+   * - 0
+     - 1
+     - p[2:0] = 0, p[3] = 1
+     - ``g_bank[0].u_entry_bank.u_sram_sub1.u_macro``
+   * - 1
+     - 0
+     - p[2:0] = 1, p[3] = 0
+     - ``g_bank[1].u_entry_bank.u_sram_sub0.u_macro``
+   * - 1
+     - 1
+     - p[2:0] = 1, p[3] = 1
+     - ``g_bank[1].u_entry_bank.u_sram_sub1.u_macro``
+   * - 2
+     - 0
+     - p[2:0] = 2, p[3] = 0
+     - ``g_bank[2].u_entry_bank.u_sram_sub0.u_macro``
+   * - 2
+     - 1
+     - p[2:0] = 2, p[3] = 1
+     - ``g_bank[2].u_entry_bank.u_sram_sub1.u_macro``
+   * - 3
+     - 0
+     - p[2:0] = 3, p[3] = 0
+     - ``g_bank[3].u_entry_bank.u_sram_sub0.u_macro``
+   * - 3
+     - 1
+     - p[2:0] = 3, p[3] = 1
+     - ``g_bank[3].u_entry_bank.u_sram_sub1.u_macro``
+   * - 4
+     - 0
+     - p[2:0] = 4, p[3] = 0
+     - ``g_bank[4].u_entry_bank.u_sram_sub0.u_macro``
+   * - 4
+     - 1
+     - p[2:0] = 4, p[3] = 1
+     - ``g_bank[4].u_entry_bank.u_sram_sub1.u_macro``
+   * - 5
+     - 0
+     - p[2:0] = 5, p[3] = 0
+     - ``g_bank[5].u_entry_bank.u_sram_sub0.u_macro``
+   * - 5
+     - 1
+     - p[2:0] = 5, p[3] = 1
+     - ``g_bank[5].u_entry_bank.u_sram_sub1.u_macro``
+   * - 6
+     - 0
+     - p[2:0] = 6, p[3] = 0
+     - ``g_bank[6].u_entry_bank.u_sram_sub0.u_macro``
+   * - 6
+     - 1
+     - p[2:0] = 6, p[3] = 1
+     - ``g_bank[6].u_entry_bank.u_sram_sub1.u_macro``
+   * - 7
+     - 0
+     - p[2:0] = 7, p[3] = 0
+     - ``g_bank[7].u_entry_bank.u_sram_sub0.u_macro``
+   * - 7
+     - 1
+     - p[2:0] = 7, p[3] = 1
+     - ``g_bank[7].u_entry_bank.u_sram_sub1.u_macro``
+
+In each entry macro the row is p[11:4]. For example, pointer 0x123 is bank 3,
+index 0x24, sub-bank 0, row 0x12. Head macro m (group bits 10 to 8) is
+``u_head_table.g_head[m].u_sram.u_macro``, and the row is group bits 7 to 0.
+Banks 0 to 3 are placed in the west wing and banks 4 to 7 in the east wing
+(see Floorplan).
+
+All 24 macros are single ported with one access per cycle. Read data appears
+on ``rd_out`` one cycle after the edge that captured the address with the chip
+enable high, and stays there while the chip enable is low. A write stores the
+whole word (there is no mask). A write cycle also returns the old word, which
+nothing uses. The wrapper holds the chip enable low while ``scan_en`` is high.
+
+Our own simulation models of both macros (``rtl/models``) write the word
+plainly, because the kit's model ORs the new word into the old one. The kit's
+timing view is typical only and is derated by 10% in sign-off.
+Figures that rest on it are estimates.
+
+
+Walkers
+-------
+
+A walker holds the packet handle, source port and group, the current pointer,
+a request state (idle, pending or in flight), the entry register with its
+valid, corrected and uncorrectable flags, one pending replication slot, a
+predecessor link (walker index and valid bit), the last port it loaded into a
+lane register (with a valid bit), a count of entries walked and a finished
+flag. Lane i serves the walkers whose index modulo 4 is i.
+
+In H4 each walker does the following, in this order.
+
+- If its pending slot is full, it requests its lane with the pending copy and
+  the entry register waits, even if the pending copy is granted.
+- Otherwise, if the entry register holds an uncorrectable entry, the walk
+  ends with no copy and is counted.
+- Otherwise, if the copy is suppressed, the entry register frees. A copy is
+  suppressed when the entry is suspended, or when source prune is set and the
+  egress port equals the descriptor's source port. The walk still follows the
+  entry.
+- Otherwise it requests its lane. A granted copy is loaded into the lane
+  register. A copy that is not granted moves into the pending slot, which is
+  empty at that point. Either way the entry register frees.
+
+A walker issues its next read only at an edge where its entry register frees,
+and only if the entry was not the last. The read becomes pending at that edge
+with the entry's next pointer. This is the fix of review finding R1, where a
+read issued while the pending slot was full let the returning entry overwrite
+one that was still waiting. After the last entry the walker is finished once
+its pending slot is empty.
+
+A walker retires when it is active, finished and has no valid predecessor
+link. All three are registered terms. At the edge where its retire pulse is
+high, the walker becomes free and every link that names it is cleared: the
+other walkers' predecessor links, the links in the intake stages and the bits
+of the deferred-free sets. The clear wins over a link written at the same edge.
+Links are never cleared by testing whether a walker slot is busy, because a
+freed slot can be reserved again at the next edge (review R3).
+
+The intake looks up the predecessor from the intake register in the cycle
+before edge 1. Walker w is a hit when it is active, is the tail of its group,
+belongs to the descriptor's group and does not retire at that edge. At edge 1
+the new walker becomes the group's tail and the hit walker stops being it. A
+walker's tail mark is cleared when it retires. The intake reserves the free
+walker with the lowest index.
+
+A descriptor whose head is empty (valid 0) or uncorrectable is dropped and
+counted. Its walker sends nothing and is finished at once, but it retires by
+the normal rule, after its predecessor. The first design freed such a walker
+at once, which second-review case S3 showed to break same-group order (see
+Ordering).
+
+A walk that would read a 4,097th entry ends there, counted, without further
+copies. Because the table holds 4,096 entries, only a damaged chain (a loop)
+gets there, and the limit keeps such a walker from blocking its group and the
+deferred-free queue for good (review R10).
+
+
+Ordering
+--------
+
+Copies of two packets of one group to one egress port leave in the order in
+which the packets were accepted. A walker may load a copy to port p only if its
+predecessor link is invalid, or if the predecessor has already loaded a copy to
+a port strictly above p. The predecessor's last loaded port may be seen one
+cycle late, which only delays the decision.
+
+The rule holds for these reasons.
+
+- A walk loads its copies in chain order. Every chain is sorted by egress port
+  at every instant, because an insert places the new entry at its port and a
+  delete keeps the order of the rest. A walk that sees some splices and not
+  others still steps from each entry to one with an equal or higher port.
+  All copies of one walk use the same lane and therefore leave in
+  ascending port order.
+- If the predecessor A has loaded a copy to a port above p, then any copy of A
+  to port p was loaded earlier, at a strictly earlier edge.
+- Retirement is in order within a group, because a walker retires only after
+  its predecessor. So when B's predecessor has retired, every older packet of
+  the group has loaded all its copies. When A has loaded a copy to a port
+  q above p, A had itself passed the rule for q, so its own predecessor had
+  loaded a copy above q or retired. By induction, every older packet of the
+  group has loaded its copies to p before B can load its copy to p.
+- Only loaded copies count. A suppressed copy of A to p leaves B waiting until
+  A loads a copy above p or retires, which is later, never earlier.
+- A dropped descriptor stays in its group's queue until it retires by the
+  normal rule, and the links of the packets behind it keep their order (S3).
+
+Packets of one group therefore follow each other about one hop apart. A single
+busy group with chains of L entries gives about L/6 copies a cycle. The order
+between copies of different groups, and between copies of one group to
+different ports, is free.
+
+
+Splice engine
+-------------
+
+The splice engine executes one command at a time. Its entry reads and writes
+go through the bank arbiters ahead of the walkers, at most one access per
+cycle, and its read data returns through the bank return register with a tag
+of its own. Its head accesses go through the head table after booking a slot.
+A corrected word read on the way is used, and written back if at all, in
+corrected form.
+
+Insert
+~~~~~~
+
+1. Read the head, then walk the chain to the last entry whose port is lower
+   than or equal to the new port, so that an entry with an equal port goes
+   after the ones already there.
+2. Allocate. The bank is the next open, non-empty free list in round-robin
+   order after the bank of the previous allocation. The engine reads that
+   list's first entry to learn the next free entry.
+3. Write the new entry, with its next pointer set to its successor, or with
+   the last flag if it has none.
+4. Write the predecessor entry with its next pointer set to the new entry and
+   its last flag cleared, or the head pointer if the new entry goes first.
+5. Write the head with the count plus one and valid set. When the new entry
+   goes first, steps 4 and 5 are one head write.
+
+The new entry is written before anything points to it, so a walk in flight
+sees either the old chain or the new one.
+
+Delete
+~~~~~~
+
+1. Read the head, then walk to the first entry in chain order whose egress
+   port and encapsulation index both match.
+2. Write the predecessor's next pointer, or the head pointer, with the removed
+   entry's next pointer, and set the predecessor's last flag if the removed
+   entry was last. This is the unlink write.
+3. Write the head with the count minus one. When the count reaches 0, the head
+   is written empty (valid 0, pointer 0). When the first entry is removed,
+   steps 2 and 3 are one head write.
+4. Queue the removed entry in the deferred-free queue.
+
+Deferred free
+~~~~~~~~~~~~~
+
+A walk may hold the removed entry, or a pointer to it, for some time after the
+unlink. The deferred-free queue has 8 slots. Each slot holds one removed entry
+and the set of walkers that were active at the edge at which the unlink write
+reached the macro. That set includes walkers whose head read is still in
+flight, because they can still hold the old pointer, and it follows from
+reserving the walker at acceptance (review R4). A walker that retires at that
+edge is not in the set, because its retire pulse wins. A walker accepted at
+that edge reads the new head or predecessor and is not needed in the set.
+
+Each retire pulse clears its bit in all slots. A slot whose set is empty is
+released between commands, and its entry is pushed on its bank's free list. A
+delete does not start while all 8 slots are full, and the engine keeps
+releasing slots while it waits. A removed entry is therefore never reused
+while a walk that was active at its unlink may still read it, and its contents
+stay as they were until then.
+
+Head booking
+~~~~~~~~~~~~
+
+Every insert and delete reads and rewrites the head, and the head macros are
+also read by every descriptor. The splice engine asks for a head slot
+(``head_req``). The intake answers with a one-cycle grant (``head_gnt``) once
+no descriptor head read can use the head macros at the capture edge of the
+following cycle, which it ensures by holding ``desc_ready`` low for the one
+acceptance edge that would read them then. The splice engine drives the head
+port in the cycle after the grant, and the address and data are captured at the
+end of it. Read data returns through the head return register with the splice
+engine's tag, and the engine waits for it, which leaves the read latency to the
+intake. A booking always wins over descriptors. A command therefore completes
+under a descriptor every cycle, and each head access costs at most one
+descriptor slot (review R5).
+
+Free lists
+~~~~~~~~~~
+
+Each bank has a free list threaded through the next pointers of its free
+entries, last in first out. The splice engine keeps for each bank the list's
+first pointer, its count (0 to 512), a closed flag and the number of entries
+lost.
+
+- Allocation reads the first entry and makes its next pointer the new first
+  entry. If that entry has the last flag, the list becomes empty.
+- A release writes the entry with its next pointer set to the old first
+  entry and the last flag set if the list was empty, and makes it the first
+  entry.
+- If the read in an allocation is uncorrectable, the list is closed (count 0,
+  closed set), the entries it still held are added to the bank's lost count
+  and to the lost-entry counter, and the command ends with the uncorrectable
+  code before writing anything. A later release reopens the list with one
+  entry. Lost entries stay lost until the next core reset.
+
+Initialisation
+~~~~~~~~~~~~~~
+
+After a core reset the splice engine initialises the tables in 512 cycles. In
+cycle i it writes index i of all eight banks as a free entry pointing to index
+i+1 of the same bank, with the last flag on index 511. In the first 256 cycles
+it also writes row i of all eight head macros with the empty head word. At the
+end every group is empty, every bank's free list holds 512 entries starting at
+index 0, and the next allocation takes bank 0. So the first eight inserts
+after a core reset get pointers 0x000 to 0x007, and the ninth gets 0x008.
+While the tables initialise, ``desc_ready`` stays low and commands are
+refused.
+
+Errors
+~~~~~~
+
+An insert or delete that reads an uncorrectable head or entry ends with the
+uncorrectable code before it writes anything. READ_HEAD and READ_ENTRY report
+the error and return the raw data bits. These rules and the walker's own
+(an uncorrectable entry ends the walk, the walk limit, a dropped descriptor)
+keep a damaged word from hanging the block (review R10).
+
+
+Lanes and credits
+-----------------
+
+Each lane has a lane register (valid and 72 bits), a 7-bit credit counter and a
+round-robin arbiter over its walkers. The lane register loads only when the
+counter is above 0, and each load takes one credit. ``rep_valid`` is then high
+for one cycle per copy. Each ``rep_credit`` bit is registered at the port, and
+each cycle in which the registered bit is high adds one credit. A load and a
+return in the same cycle leave the counter unchanged.
+
+The initial-count register (7 bits, reset value 32) is shared by the four
+lanes. A reset value of 16 would hold one copy a cycle per lane only up to a
+credit round trip of 12 cycles (review R7). We use 32, which covers round
+trips up to 28 cycles. The SET_CREDITS command loads the initial-count register
+and all four counters.
+
+The egress queue manager keeps its buffers through a reset of either domain of
+this block, and the credits must survive it too (review R11). The credit
+counters, the credit port registers and the initial-count register are reset
+only by the power-up reset, which is the core's synchronised reset while the
+management reset level, synchronised into the core, is also high. A reset of
+one domain alone leaves them counting, and returns during it are added. While
+the core is in reset, no lane register loads and no credit is taken. Without
+these two rules a lane grant in the first cycle of the synchronised core reset
+would take a credit for a copy that the reset then clears, and returns arriving
+during a core reset would be dropped, each time losing credits for good
+(second-review case S2).
+
+
+Register port and command handshake
+-----------------------------------
+
+The register port runs on ``mgmt_clk`` and holds the ID, command, argument,
+status and result registers (see *Grayling-MGT interface*). Commands run in
+the core. They cross by a toggle handshake with ``sync_2ff`` synchronisers and
+held data, qualified by the synchronised toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - signal
+     - direction
+     - meaning
+   * - ``req_toggle``
+     - to core
+     - toggled once per admitted command
+   * - ``mgmt_down``
+     - to core
+     - management logic in reset (level)
+   * - held command
+     - to core
+     - opcode and ARG0 to ARG2, copied into hold registers at the CMD write
+   * - ``ack_toggle``
+     - to management
+     - set to the value of ``req_toggle`` that started the command, at its
+       end
+   * - ``core_down``
+     - to management
+     - core in reset or initialising (level), at least 512 cycles long
+   * - ``core_busy``
+     - to management
+     - core executing a command (level)
+   * - held result
+     - to management
+     - status code, RESULT0 and RESULT1
+
+On the management side, a CMD write starts a command only if no command is
+running, ``req_toggle`` equals the synchronised ``ack_toggle``, and the
+synchronised ``core_busy`` and ``core_down`` are both low. The opcode and
+arguments are then copied into the hold registers and ``req_toggle`` is
+toggled. Any other CMD write is refused. A running command ends when the
+synchronised ``ack_toggle`` equals ``req_toggle``, and its held result is then
+captured. While the synchronised ``core_down`` is high, ``req_toggle`` is held
+at 0 and a running command ends as aborted by core reset.
+
+On the core side, the core is armed when it sees ``req_toggle`` equal to its
+``ack_toggle`` with ``mgmt_down`` low. A core reset, or ``mgmt_down`` high,
+disarms it. An armed, idle core that is not down starts a command when the two
+toggles differ. It copies the opcode and arguments into its own registers at
+that edge and raises ``core_busy``. From then on the command never depends on
+the hold registers. At the end it writes the held result and then sets
+``ack_toggle`` to the ``req_toggle`` value that started the command. If a
+management reset was seen during the command, the result is dropped and
+``ack_toggle`` returns to 0 instead. An idle core that sees ``mgmt_down``
+returns ``ack_toggle`` to 0.
+
+The first handshake design held the command in the management domain and
+admitted a new one when both toggles read 0. Two cases broke it. A management
+reset in the middle of a 2,000-cycle insert walk cleared the arguments that the
+core was still using, and left both toggles at 0 while the core was busy, so
+the next command was admitted too early. And after one normal command both
+toggles rest at 1, so that rule refused every later command. The core's own
+copy of the command and the admission rule above (equal toggles and
+``core_busy`` low) fix both (second-review case S1). A core reset of a few core
+cycles can also fall between two ``mgmt_clk`` edges, so the management side
+never sees it and the last command runs again. ``core_down`` therefore lasts
+through the whole initialisation, and the core ignores requests until it is
+armed (second-review case S4).
+
+Three further rules close races between the synchronisers.
+
+- The synchronisers that carry one domain's levels and toggles into the other
+  are not reset by the receiving domain's reset. They then show the other
+  side's true state from the first cycle after a reset, so a CMD write in that
+  cycle sees a busy core, and the power-up reset sees the management reset
+  level during a core reset.
+- Each toggle passes two more flops after its synchroniser. A reset changes
+  its side's down level no later than its toggle, and two synchronisers can
+  resolve a cycle apart, so without the extra stages the other side could see
+  a toggle return to 0 before the reset level. The core would take that for a
+  request, and the management side for a completion of a command that the
+  core reset had cut.
+- The core lowers ``core_busy`` a few cycles before it changes
+  ``ack_toggle``, so the management side never sees a completion while core
+  busy still reads high.
+
+The review's finding R8 and these cases are exercised with each reset at each
+phase of the handshake, followed by a command in the first cycle after the
+reset.
+
+
+Clocks and resets
+-----------------
+
+``clk`` has a period of 0.888 ns and ``mgmt_clk`` of 4.0 ns, and the two are
+asynchronous. Each crossing goes through a ``sync_2ff`` or is held data under a
+synchronised toggle. Each is bounded by ``set_max_delay -ignore_clock_latency``
+of at most 0.888 ns with hold cut.
+
+Each reset pin (``rst_n`` for the core, ``mgmt_rst_n`` for the management
+side, both active low) is asynchronous at the pin and synchronised in its own
+domain by ``reset_sync`` (two flops). Every flop resets synchronously, because
+the ASAP7 scan flops have no asynchronous reset. A unit may register its reset
+once more to cut fan-out. The synchronised reset is ORed into every clock
+gate's enable, so that flops behind a closed gate are reset too (review R9).
+``desc_ready`` and ``reg_ack`` are their registers ANDed with the raw reset
+pins, so that neither port shows a transfer as taken while its reset is
+asserted, not even in the two cycles before the synchronised reset acts
+(review R12).
+
+A core reset alone does the following.
+
+- Walkers, intake, bank pipeline registers, lane registers, the splice engine
+  and the event counters are cleared. Packets in the block are lost, possibly
+  after some of their copies have left.
+- A command in the core is abandoned. The management side sees ``core_down``
+  and ends it as aborted.
+- After the reset the tables are initialised (512 cycles) and every group is
+  empty. ``desc_ready`` stays low and commands are refused until
+  initialisation ends.
+- The credit counters, credit port registers and initial-count register keep
+  their values and keep counting returns.
+
+A management reset alone does the following.
+
+- The register port is cleared, including the arguments, status and results,
+  and ``req_toggle`` returns to 0.
+- A command running in the core completes and changes the table, and its
+  result is dropped. Until it ends, CMD writes are refused.
+- Descriptors, walks, copies, credits and the event counters are not affected.
+
+Both resets together are the power-up reset. It does all of the above and also
+resets the credit counters, the credit port registers and the initial-count
+register (to 32).
+
+Both clocks must run during a reset. ``rst_n`` must stay low for at least 4
+``clk`` cycles and ``mgmt_rst_n`` for at least 4 ``mgmt_clk`` cycles. At
+power-up both must be low together for at least 4 ``mgmt_clk`` cycles.
+
+
+Scan
+----
+
+The block has full scan in 16 chains, balanced within 5%, shifted at 100 MHz.
+Flops are replaced by ``SDFH*`` scan flops by a database script after the
+floorplan, and the chains are stitched by location after global placement.
+The management-domain flops stand at the head of chain 15, followed by a
+lockup latch where the chain crosses to the core tree.
+
+In shift mode both clock ports carry the tester's shift clock, and the shift
+constraints define one clock, ``scan_clk``, of 10 ns on both ports, so the
+chain that crosses from the management tree to the core tree is timed as one
+clock. ``scan_en`` is an RTL port because the clock gates take it as their test
+enable and the SRAM wrappers hold the macros' chip enables low with it.
+``scan_in`` and ``scan_out`` are ports in the RTL (outputs tied low) and are
+connected when the chains are stitched. The macros themselves are not tested
+by scan.
+
+
+Clock gating
+------------
+
+Each group of registers with a common load enable is clocked through a
+``clock_gate`` (the ASAP7 integrated clock gate with its test enable on
+``scan_en``): the walker contexts, the bank registers, the lane registers and
+the register port among them. The synchronised reset of the domain is ORed
+into each gate's enable. The pass-through flops are not gated and not reset,
+because the bus has no valid bit of this block's.
+
+
+Floorplan and clocking
+----------------------
+
+Core size
+~~~~~~~~~
+
+The core is a 2:1 rectangle, long side east-west, sized at 57% utilisation
+(standard cells and macros over core area). The first estimate was 13,000 um2
+of cells for about 85,000 cells, and the macros take 14,045 um2
+(16 x 16.72 x 42.0 um and 8 x 8.36 x 42.0 um). The 27,045 um2 at 57% need
+47,447 um2, which as a 2:1 rectangle is 308 x 154 um (47,432 um2, 57.0%). Each
+region is then sized from the area per module of the first synthesis, not from
+the global figure. The placed areas and utilisation are to be entered from
+runs/ (see the README's results table).
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - region
+     - size (um)
+     - area (um2)
+     - contents
+   * - north band
+     - 308 x 32
+     - 9,856
+     - pass-through bus and flops, intake, splice engine, register port
+   * - west and east wing
+     - 94.9 x 84 each
+     - 7,970 each
+     - four bank pairs each, with their channels
+   * - head row
+     - 118.2 x 42
+     - 4,966
+     - eight head macros as four facing pairs
+   * - walker region
+     - 308 x 38 and 118.2 x 80
+     - 16,670
+     - walker pool, bank arbiters, lanes
+
+- **North band.** The 576 pass-through wires run straight east-west on M4 and
+  M6 across the full width, with ``pt_in`` on the west edge and ``pt_out`` on
+  the east edge, inside the band. The three flop stages stand as columns at
+  about 0.1, 0.5 and 0.9 of the width (x = 31, 154 and 277 um). In the band's
+  118 rows a column of 576 flops (``SDFHx1``, 1.35 x 0.27 um) is five flops per
+  row and about 7 um wide. The three columns take about 630 um2 of the band.
+  Beneath the bus the band's rows hold the intake under the ``desc_`` pins in
+  the middle of the north edge, the register port under the ``reg_`` pins in
+  the north-east, and the splice engine between them.
+- **Wings.** The macro row is directly below the band, banks 0 to 3 in the
+  west wing and 4 to 7 in the east wing. A bank pair is sub-bank 0 (mirrored,
+  pins east) and sub-bank 1 (pins west) facing a 14 um channel that holds
+  that bank's select, SEC-DED decoder and return register. A pair is
+  16.72 + 14 + 16.72 = 47.4 um wide, and each wing is two rows of two pairs,
+  94.9 x 84 um. The outer macros sit flush with the west, east and band edges.
+- **Head row.** The 118.2 um between the wings holds the eight head macros in
+  one row, as four pairs with facing pin edges, below the intake. The macros
+  take 67 um of the width, and the rest (about 13 um per pair) goes to the
+  channels between the facing edges and to the head select and head return
+  register.
+- **Walker region.** Everything below the macro row: the centre below the head
+  row (118.2 x 80 um) and the strips below both wings (94.9 x 38 um each).
+  Review finding R13 estimated the walkers, arbiters and lanes at about
+  9,700 um2 of cells before the clock tree, hold buffers and repair, about 58%
+  of this region. The lane registers sit at the south edge under the ``rep_``
+  pins, in the middle.
+
+The return buses run from the bank channels down and inward on M5 to M7,
+because the macros block only M1 to M4. Signals use M1 to M7.
+
+Pass-through pins and tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ASAP7 the horizontal M4 tracks have a 48 nm pitch and the M6 tracks a 64 nm
+pitch. A 32 um band holds 666 M4 tracks and 500 M6 tracks. On every second
+track that is 333 M4 and 250 M6 positions, 583 in all, for the 576 pins on
+each side, which leaves 7 spare. The smallest band that holds 576 pins this
+way is 31.6 um, and we use 32 um. The tracks between the bus wires
+stay free for the band's own logic and for the vias from the M5 and M7 straps
+down to the rows. The band therefore carries no M6 power straps.
+
+The first flop column is about 31 um from ``pt_in``, the columns are about
+123 um apart, and the last is about 31 um from ``pt_out``. The port legs have
+888 - 400 = 488 ps for a 31 um wire, less uncertainty, and each inner leg has
+a full cycle.
+
+Taps
+~~~~
+
+The macro halo cuts each 14 um bank channel to about 10 um of row, and the tap
+step gives no tap to rows under 14 um, which would break the specification's
+30 um tap distance. A script places a tap in each row segment of the
+channels, in the bank pairs and between the head pairs, about 155 rows per
+42 um channel, and the floorplan check counts them (review R14).
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 rails along the rows.
+- M5 and M6 straps over the standard cells. The M5 straps over the macros
+  reach the macros' M4 supply pins. The pass-through band has M5 straps only.
+- M7 straps.
+- An M8 and M9 mesh. The M9 straps are the block's supply pins (VDD and VSS).
+
+The specification's static IR limit is 3% per rail. At the typical corner's
+0.7 V that is 21 mV. The macros add 16 x 1.8 mW + 8 x 1.0 mW = 36.8 mW at full
+load, about 53 mA. The standard-cell power comes from the workload run and is
+to be entered from runs/ (see the README's results table). The IR analysis
+feeds each rail at the chip's bump sites over the block, about 50 um apart
+(about six by three sites over the core), not along every M9 strap, because a
+feed along all straps shows under 1% on any grid and says little about it
+(review R17).
+
+Clock trees
+~~~~~~~~~~~
+
+- The core tree is rooted at the ``clk`` pin in the middle of the north edge
+  and balanced over the flops of all four port interfaces.
+- The SRAM clock pins are taken off the macro tree and hung on the register
+  tree after clock tree synthesis, to clock each macro with its neighbours.
+  Each SRAM pair gets its own leaf buffer from its neighbours' tree node,
+  before timing repair, because a macro clock pin (25 fF) loads as much as
+  about 50 flops and would break the 60 ps clock slew limit on a shared leaf
+  (review R15).
+- ``mgmt_clk`` has its own small tree in the north-east corner, next to the
+  register port.
+
+
+Budgets
+-------
+
+At SS, 0.63 V and 100 C, the 888 ps period less 27 ps of setup uncertainty and
+5% OCV leaves room for about 25 gate levels. The three stages with the least
+margin were estimated as follows. Placed timing replaces these estimates, and
+its figures are to be entered from runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - estimate
+   * - H2 read
+     - Macro clock to output 218 ps typical (240 ps derated), sub-bank select
+       about 80 ps and 64-bit SEC-DED correction about 310 ps. About 700 ps
+       with setup, uncertainty and OCV.
+   * - H3 return
+     - Transport and capture only, about 470 ps over the farthest 340 um.
+       SEC-DED moved into H2 to make this so (review R13).
+   * - head stage
+     - The same macro timing, an 8:1 select (two mux levels more than the
+       sub-bank select) and a 32-bit SEC-DED decoder (one XOR level fewer than
+       H2). About the same as H2. The review's 870 ps included the fan-out to
+       the walker contexts, which now lies in the next cycle.
+
+SLVT cells are limited to 32% of the instances. LVT is unrestricted.
+
+
+Targets and measurement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - figure
+     - limit
+     - design
+     - measured by
+   * - hop
+     - at most 5 cycles
+     - 5
+     - test=latency, as the spacing in cycles of consecutive copies of a lone
+       packet on its lane, with no other traffic (``FIGURE hop_cycles``)
+   * - first copy
+     - at most 9 cycles
+     - 8
+     - test=latency, as the rising edges from the edge that accepts the
+       descriptor to the edge at which its first copy is sampled
+       (``FIGURE first_copy_cycles``)
+   * - replication rate
+     - min(WALKERS/10, 4) a cycle, at least 95% of it
+     - 4 at 40 walkers
+     - test=workload, as the copies on ``rep_valid`` per cycle over the
+       steady part of the run (``FIGURE replications_per_cycle`` and
+       ``FIGURE walkers``)
+
+The workload keeps ``desc_valid`` high, spreads the descriptors over many
+groups with chains of at least 4 entries, and returns credits within the round
+trip that 32 credits cover. Because the intake takes one descriptor a cycle,
+chains of 3 entries could give at most 3 copies a cycle, and the order rule
+limits a single group to about L/6 copies a cycle (about 1.4 for 8-entry
+chains). The single-group figure is reported by test=single_group and is not a
+target. The workload run also gives the activity for the power analysis. The
+measured figures are to be entered from runs/ (see the README's results table).
+
+
+Verification
+------------
+
+A Python reference model (``model/``) is written from this specification
+before the RTL. The self-checking testbench is written from the specification,
+independently of the RTL, and compares the copies, results and counters with
+the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it does
+   * - test=latency
+     - Lone packets, measures hop and first copy.
+   * - test=workload
+     - Sustained traffic over many groups, measures the rate.
+   * - test=order
+     - Back-to-back packets of one group filling the pool, source prune,
+       dropped descriptors and random lane stalls.
+   * - test=starve
+     - One lane without credits for 20 cycles in mid-walk.
+   * - test=splice
+     - Inserts and deletes under traffic, including deletes timed against
+       head reads in flight and commands on one head macro under a
+       descriptor every cycle.
+   * - test=core_reset
+     - Core resets in mid-traffic, at each handshake phase, with a starved
+       lane and the egress paused, short resets, and accesses in the first
+       cycle after each.
+   * - test=mgmt_reset
+     - Management resets at each handshake phase and during a long insert,
+       and a command in the first cycle after each.
+   * - test=errors
+     - Single and double errors injected in entries, heads and free-list
+       entries.
+   * - test=single_group
+     - One busy group, reports its rate.
+   * - test=random
+     - Random traffic, commands and credit timing against the model.
+
+The same runs are repeated on the synthesised and final netlists. Coverage
+(lines and branches) and mutants are judged by the sign-off command. Scripts
+of our own simulate a scan shift through every chain and check, in a
+four-state simulation, that no control output is unknown after reset.
+
+The protocol between the splice engine and in-flight walks (write order,
+deferred free, head reads in flight, head booking) and the walkers' same-group
+links (reservation, in-order retirement, retire pulses against reused slots)
+are model-checked in Murphi at the smallest size at which requests collide.
+One model is of the messages, in which a message that a state does not expect
+is an error. The other follows the pipeline cycle by cycle, with three walkers
+of one group, the intake, one bank, one lane with credits and the
+deferred-free queue, and only the stalls and bypasses that this specification
+states. They check ownership, data, order and deadlock, each counterexample
+becomes a directed test, and ``make model`` runs them outside CI.
+
+Model checking results
+~~~~~~~~~~~~~~~~~~~~~~
+
+The results of both models, what each leaves out and what their writing
+decided are entered here from runs/.
