@@ -64,7 +64,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=latency"
+      "+test=latency",
+      "+test=workload",
+      "+test=lanes",
+      "+test=splice",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=handshake",
+      "+test=random1",
+      "+test=random2"
     ]
   },
   "spec": "doc/spec.rst",
