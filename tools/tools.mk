@@ -1,0 +1,76 @@
+# TOOLS
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+SIGNOFF := signoff
+
+TOP       ?= grayling_mgt
+BUILD     ?= build
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# SYNTHESIS
+
+# SYNTH_PARAMETERS (NAME=VALUE ..) overrides top parameters in sizing trials,
+# which also get their own SYNTH_DIR.
+SYNTH_DIR        ?= $(BUILD)/synth
+SYNTH_SDC        := constraints/$(TOP)_func.sdc
+SYNTH_NETLIST    := $(SYNTH_DIR)/$(TOP).v
+SYNTH_PARAMETERS ?=
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# The netlist takes the time at which synthesis started, so that a source
+# edited during the run is newer and is synthesized again.
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
+	rm -rf $@ $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	touch $(SYNTH_DIR)/start.stamp
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_PARAMETERS) -- $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	touch -r $(SYNTH_DIR)/start.stamp $@
+	grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs in in/. scan_out is taken off
+# both designs because the layout rewires it to the chains.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR     := $(shell realpath -m $(BUILD))/equiv
+EQUIV_LIBS    := $(foreach vt,LVT RVT SLVT, \
+                   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                 $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
+	perl -0pe 's{^(module\s+$(TOP)\s*\()(.*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b|\bscan_out\s*,\s*//; "$$head$$ports$$tail"}mse; s{^(\s*)output(\s*\[\d+:\d+\])?\s*scan_out\s*;}{$$1wire$$2 scan_out;}m' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	! grep -q '^\s*output.*\bscan_out\b' $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))'|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && /usr/bin/time -f 'eqcheck wall %e s, peak %M kB' $(EQUIV) --config job.yaml
+
+# EARLY SIGN-OFF
+
+# The synthesized netlist until a placed DEF exists: make early EARLY_INPUT=DEF
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.PHONY: early
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --early $(EARLY_INPUT)
