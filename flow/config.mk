@@ -1,0 +1,89 @@
+# DESIGN
+export DESIGN_NAME      = grayling_mgt
+export NETLIST          ?= build/synth/grayling_mgt.v
+export SDC_FUNC         ?= constraints/grayling_mgt_func.sdc
+export LAYOUT_DIR       ?= build/layout
+
+# KIT
+# Synthesis maps to LVT and SLVT only, so the layout reads no RVT view either.
+export PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS        = $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export SLOW_LIBS        = $(foreach vt,LVT SLVT,\
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SITE             = asap7sc7p5t
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*DC*
+
+# The kit's RC file gives M8 and M9 no resistance; these are the extraction rules' values.
+export M8_RESISTANCE    = 8.4e-3
+export M9_RESISTANCE    = 8.9e-3
+
+# FLOORPLAN
+# The core margin is 8 rows north and south and twice that west and east, so die and core are
+# both 2:1. The halo leaves 10 um of row in a 14 um entry channel.
+export CORE_UTILIZATION = 0.57
+export CORE_ASPECT      = 2.0
+export CORE_MARGIN      = 2.16
+export MACRO_HALO       = 2.0
+export ENTRY_CHANNEL    = 14.0
+export HEAD_CHANNEL_MIN = 6.0
+export HEAD_CHANNEL_MAX = 14.0
+export BAND_TRACK_STEP  = 2
+export PT_COLUMNS       = 0.1 0.5 0.9
+export PT_COLUMN_FILL   = 0.5
+export EDGE_TRACK_STEP  = 4
+export REG_PORT_CENTRE  = 0.85
+export NORTH_BAND_UNITS = u_intake* u_reg_port* u_splice_engine* u_stat_counters* u_pass_through* \
+                          u_core_reset* u_mgmt_reset*
+export MACRO_ROW_UNITS  = g_bank*u_entry_bank*
+export HEAD_AREA_UNITS  = u_head_table*
+export REGION_FILL_MAX  = 0.7
+export LANE_UNITS       = g_lane*
+export LANE_FILL        = 0.3
+# Global routing runs on M2 to M7; M1 serves only the cells' own pins.
+export SIGNAL_LAYERS    = M2-M7
+export CLOCK_LAYERS     = M4-M7
+
+# SCAN
+export SCAN_ENABLE      = scan_en
+export SCAN_TIE_CELL    = TIELOx1_ASAP7_75t_L
+
+# POWER GRID
+# Straps are given as width, pitch and offset in um.
+export RAIL_WIDTH       = 0.018
+export M5_STRAP         = 0.12 5.4 0.3
+export M6_STRAP         = 0.288 5.4 0.513
+export M7_STRAP         = 0.544 10.8 2.0
+export M8_STRAP         = 1.6 10.8 3.0
+export M9_STRAP         = 1.6 10.8 3.0
+export M6_M7_CUT_PITCH  = 0.078
+export M8_M9_CUT_PITCH  = 0.114
+
+# TAPS
+# Taps at most 25 um apart along a row keep every cell inside the kit's 30 um rule.
+export TAP_CELL         = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+
+# PLACEMENT
+export PNR_THREADS      = 8
+export PLACE_DENSITY    = 0.62
+export PLACE_SEED       = 1
+export SCAN_CHAINS      = 16
+export SCAN_BALANCE     = 0.05
+export SCAN_MGMT_CHAIN  = 15
+export SCAN_MGMT_CLOCK  = mgmt_clk
+export SCAN_CORE_CLOCK  = clk
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_RESETS      = rst_n mgmt_rst_n
+export REPORT_PATHS     = 20
+export HEAD_MACROS      = u_head_table.g_head*.u_macro
+export ENTRY_MACROS     = g_bank*.u_entry_bank.u_sram_sub*.u_macro
+export BANK_RETURN      = g_bank*u_entry_bank*
+export WALKER_ENTRY     = *walker*

@@ -1,0 +1,111 @@
+# SETTINGS
+include flow/config.mk
+
+export FLOW_DIR = flow
+export PLAN_TCL = $(LAYOUT_DIR)/floorplan_plan.tcl
+export PYTHON   ?= python3
+OPENROAD        ?= openroad
+
+LOGS      = $(LAYOUT_DIR)/logs
+PNR_STAGE = $(PNR) -threads $(PNR_THREADS) -no_init -exit
+
+# TARGETS
+.PHONY: floorplan scan-swap power-grid taps place place-reports place-picture \
+        check-floorplan early-placed equiv-placed layout-stamps
+
+floorplan:     $(LAYOUT_DIR)/1_floorplan.odb
+scan-swap:     $(LAYOUT_DIR)/2_scan.odb
+power-grid:    $(LAYOUT_DIR)/3_power_grid.odb
+taps:          $(LAYOUT_DIR)/4_taps.odb
+place:         $(LAYOUT_DIR)/placed.odb place-reports place-picture
+place-reports: $(LAYOUT_DIR)/reports/placement.txt
+place-picture: $(LAYOUT_DIR)/placed.png
+
+# STAMPS
+# A stage runs again when the hash of its inputs changes: its scripts, its settings and the
+# stamp of the stage before it. Every stamp is worked out on each call, but its file is rewritten
+# only when the hash differs, so file dates alone never start a stage.
+layout-stamps:
+
+define stamp
+	@mkdir -p $(LAYOUT_DIR) $(LOGS)
+	@set -o pipefail; { $(foreach v,$(2),echo '$(v)=$($(v))';) sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
+endef
+
+# Runs a stage, keeps its log and its wall time, and shows the end of the log if it fails.
+define run_stage
+	@echo "layout: $(1)"
+	@/usr/bin/time -f '%e' -o $(LOGS)/$(1).time $(PNR_STAGE) -log $(LOGS)/$(1).log $(FLOW_DIR)/$(1).tcl \
+	  > $(LOGS)/$(1).out 2>&1 || { tail -n 30 $(LOGS)/$(1).out; exit 1; }
+	@echo "layout: $(1) done in $$(cat $(LOGS)/$(1).time) s"
+endef
+
+FLOORPLAN_VARS   = DESIGN_NAME TECH_LEF CELL_LEFS MACRO_LEFS SITE CORE_UTILIZATION CORE_ASPECT \
+                   CORE_MARGIN MACRO_HALO ENTRY_CHANNEL HEAD_CHANNEL_MIN HEAD_CHANNEL_MAX \
+                   BAND_TRACK_STEP PT_COLUMNS PT_COLUMN_FILL EDGE_TRACK_STEP REG_PORT_CENTRE \
+                   NORTH_BAND_UNITS MACRO_ROW_UNITS HEAD_AREA_UNITS REGION_FILL_MAX LANE_UNITS LANE_FILL
+SCAN_VARS        = SCAN_ENABLE SCAN_TIE_CELL
+POWER_GRID_VARS  = RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP M6_M7_CUT_PITCH \
+                   M8_M9_CUT_PITCH
+TAPS_VARS        = TAP_CELL TAP_DISTANCE
+PLACE_VARS       = TAP_CELL SLOW_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE SIGNAL_LAYERS CLOCK_LAYERS \
+                   PNR_THREADS PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_MGMT_CHAIN SCAN_MGMT_CLOCK \
+                   SCAN_CORE_CLOCK SCAN_LOCKUP_CELL SCAN_RESETS
+REPORT_VARS      = REPORT_PATHS HEAD_MACROS ENTRY_MACROS BANK_RETURN WALKER_ENTRY
+
+$(LAYOUT_DIR)/1_floorplan.stamp: $(NETLIST) layout-stamps
+	$(call stamp,$(NETLIST) $(FLOW_DIR)/floorplan_plan.py $(FLOW_DIR)/floorplan.tcl \
+	  $(FLOW_DIR)/load_design.tcl,$(FLOORPLAN_VARS))
+$(LAYOUT_DIR)/2_scan.stamp: $(LAYOUT_DIR)/1_floorplan.stamp layout-stamps
+	$(call stamp,$< $(FLOW_DIR)/scan_swap.tcl,$(SCAN_VARS))
+$(LAYOUT_DIR)/3_power_grid.stamp: $(LAYOUT_DIR)/2_scan.stamp layout-stamps
+	$(call stamp,$< $(FLOW_DIR)/power_grid.tcl,$(POWER_GRID_VARS))
+$(LAYOUT_DIR)/4_taps.stamp: $(LAYOUT_DIR)/3_power_grid.stamp layout-stamps
+	$(call stamp,$< $(FLOW_DIR)/taps.tcl,$(TAPS_VARS))
+$(LAYOUT_DIR)/placed.stamp: $(LAYOUT_DIR)/4_taps.stamp layout-stamps
+	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load_timing.tcl \
+	  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py,$(PLACE_VARS))
+$(LAYOUT_DIR)/reports.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
+	$(call stamp,$< $(FLOW_DIR)/place_reports.tcl,$(REPORT_VARS))
+$(LAYOUT_DIR)/picture.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
+	$(call stamp,$< $(FLOW_DIR)/picture.tcl,)
+
+# STAGES
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.stamp
+	$(PYTHON) $(FLOW_DIR)/floorplan_plan.py --netlist $(NETLIST) --tcl $(PLAN_TCL) \
+	  --json $(LAYOUT_DIR)/floorplan_plan.json | tee $(LOGS)/floorplan_plan.out
+	$(call run_stage,floorplan)
+
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/2_scan.stamp | $(LAYOUT_DIR)/1_floorplan.odb
+	$(call run_stage,scan_swap)
+
+$(LAYOUT_DIR)/3_power_grid.odb: $(LAYOUT_DIR)/3_power_grid.stamp | $(LAYOUT_DIR)/2_scan.odb
+	$(call run_stage,power_grid)
+
+$(LAYOUT_DIR)/4_taps.odb: $(LAYOUT_DIR)/4_taps.stamp | $(LAYOUT_DIR)/3_power_grid.odb
+	$(call run_stage,taps)
+
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/placed.stamp | $(LAYOUT_DIR)/4_taps.odb
+	$(call run_stage,place)
+
+$(LAYOUT_DIR)/reports/placement.txt: $(LAYOUT_DIR)/reports.stamp | $(LAYOUT_DIR)/placed.odb
+	$(call run_stage,place_reports)
+	@cat $@
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/picture.stamp | $(LAYOUT_DIR)/placed.odb
+	PICTURE_DEF=$(LAYOUT_DIR)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(LOGS)/picture.out 2>&1 \
+	  || { tail -n 20 $(LOGS)/picture.out; exit 1; }
+	test -s $@
+
+# CHECKS
+check-floorplan: $(LAYOUT_DIR)/placed.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_DIR)/placed.def \
+	  --plan $(LAYOUT_DIR)/floorplan_plan.json
+
+early-placed: $(LAYOUT_DIR)/placed.odb
+	$(MAKE) early EARLY_INPUT=$(LAYOUT_DIR)/placed.def
+
+equiv-placed: $(LAYOUT_DIR)/placed.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v
