@@ -1,0 +1,32 @@
+# Grayling-MGT build: make [target]; build/ holds every result
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+TOP := grayling_mgt
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+BUILD := build
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include murphi/model.mk
+
+.PHONY: all check signoff-quick mutants signoff ci clean
+
+all: place
+
+# SIGN-OFF
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+# CONTINUOUS INTEGRATION
+ci: model-test cases-check signoff-quick mutants place check-floorplan early-placed equiv-placed
+
+clean:
+	rm -rf $(BUILD)/*
