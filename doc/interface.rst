@@ -7,7 +7,7 @@ through a four-phase register port on the north edge. A 576-bit bus of a
 neighbouring unit passes from the west edge to the east edge. The design
 behind these ports is described in *Grayling-MGT specification*.
 
-The top module is ``grayling_mgt`` with one parameter, ``WALKERS`` (40, legal
+The top module is ``grayling_mgt`` with one parameter, ``WALKERS`` (48, legal
 16 to 48).
 
 
@@ -317,7 +317,7 @@ Register map
      - ID
      - RO
      - [31:16] 0x474D, [15:8] version 1, [7:0] ``WALKERS``
-       (0x474D0128 at 40 walkers)
+       (0x474D0130 at 48 walkers)
    * - 0x04
      - CMD
      - WO, reads 0

@@ -51,9 +51,12 @@ Common pieces are the SEC-DED encoders and decoders (``secded64_encode``,
 and ``reset_sync``. Every clock gate, synchroniser and SRAM macro sits behind a
 wrapper (``clock_gate``, ``sync_2ff``, ``sram_256x64``, ``sram_256x32``).
 
-The walker count ``WALKERS`` sets the area. It is 40, and the design is correct
-for any value from 16 to 48. At 40 walkers the walkers ask for about eight
-reads a cycle, and the sustained rate is bound by the four lanes.
+The walker count ``WALKERS`` sets the area. The plan set 40, and the design is
+correct for any value from 16 to 48. The first synthesis gave 62,117 cells at
+40 walkers and about 1,370 cells for each further walker, so the planned
+85,000 cells would need about 57. We build 48, the largest legal value, which
+gives 72,567 cells. At 48 walkers the walkers ask for about ten reads a cycle,
+and the sustained rate is bound by the four lanes.
 
 
 Pipeline
@@ -926,7 +929,7 @@ Targets and measurement
        (``FIGURE first_copy_cycles``)
    * - replication rate
      - min(WALKERS/10, 4) a cycle, at least 95% of it
-     - 4 at 40 walkers
+     - 4 at 48 walkers
      - test=workload, as the copies on ``rep_valid`` per cycle over the
        steady part of the run (``FIGURE replications_per_cycle`` and
        ``FIGURE walkers``)
