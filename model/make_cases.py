@@ -40,6 +40,8 @@ OP_MARK = 19
 OP_FIGURE_WALKERS = 20
 OP_HANDSHAKE_STEP = 21
 OP_REG_POLL = 22
+OP_BOOKING_WATCH = 23
+OP_FOLLOW_CHECK = 24
 
 # OPERATION FLAGS
 FLAG_NOWAIT = 1
@@ -66,6 +68,23 @@ REG_RESULT0 = 0x09
 REG_RESULT1 = 0x0A
 
 CREDITS = 32
+HOP_CYCLES = 5
+
+# The largest walker count that the design allows. A burst of this many descriptors on long
+# walks takes every walker.
+MAX_WALKERS = 48
+
+# A follower sees its predecessor's load one cycle late and decides in the next cycle, so its
+# copy of an entry is sampled at most two cycles after the predecessor's copy of the next
+# entry, which comes one hop after the predecessor's copy of the same entry.
+FOLLOW_CYCLES = HOP_CYCLES + 2
+FOLLOW_LENGTH = gm.BANKS + 1
+
+# The single-group rate is about L/6 for chains of L entries, and the check allows 20% below it
+SINGLE_GROUP_SHARE = 0.8
+
+RING_LENGTH = 8
+RING_GROUP = 1100
 
 
 def text_fields(text):
@@ -87,6 +106,8 @@ class Case:
         self.in_flight = False
         self.allocation_known = True
         self.drops_known = True
+        self.shared_copies = {}
+        self.credits = CREDITS
         self.mark(name)
 
     # OPERATION WORDS
@@ -173,9 +194,14 @@ class Case:
                 self.command(gm.READ_COUNTER, index)
 
     def set_credits(self, count):
+        """The bench's limit follows the lanes, raised before the command and lowered after it."""
         self.settle()
+        if count > self.credits:
+            self.op(OP_LIMIT, fields=[count])
         self.command(gm.SET_CREDITS, count, check_results=False)
-        self.op(OP_LIMIT, fields=[count])
+        if count <= self.credits:
+            self.op(OP_LIMIT, fields=[count])
+        self.credits = count
 
     def next_encap(self):
         self.encap += 1
@@ -220,21 +246,28 @@ class Case:
         return entries
 
     # DESCRIPTORS
-    def _add_descriptor(self, word, copies):
+    def _add_descriptor(self, word, copies, share=False):
+        """share: reuse a stored copy list with the same contents, for long walks."""
         index = len(self.descriptors)
-        first = len(self.copies)
-        self.copies.extend(copies)
+        key = tuple(copies)
+        if share and key in self.shared_copies:
+            first = self.shared_copies[key]
+        else:
+            first = len(self.copies)
+            self.copies.extend(copies)
+            if share:
+                self.shared_copies[key] = first
         mandatory = sum(1 for _, optional in copies if not optional)
         self.descriptors.append(word | first << 64 | len(copies) << 88 | mandatory << 104)
         return index
 
-    def descriptor(self, group, source=None):
+    def descriptor(self, group, source=None, share=False):
         index = len(self.descriptors)
         if source is None:
             source = self.random.randrange(32)
         word = gm.descriptor(group, source, index, 64 + index % 1000)
         walk = self.model.walk(word)
-        return self._add_descriptor(word, [(fields, False) for fields in walk.copies])
+        return self._add_descriptor(word, [(fields, False) for fields in walk.copies], share)
 
     def send(self, indexes, gap=0, delay=0):
         """Offer consecutive descriptors, the first after delay cycles."""
@@ -248,6 +281,14 @@ class Case:
         indexes = [self.descriptor(self.random.choice(groups)) for _ in range(count)]
         self.send(indexes, gap, delay)
         return indexes
+
+    def after_bookings(self, *pairs):
+        """Offer each (dip, descriptor) just after the dip-th edge from now with desc_ready low."""
+        fields = []
+        for dip, index in pairs:
+            fields += [dip, index]
+        self.op(OP_BOOKING_WATCH, fields=fields)
+        self.in_flight = True
 
     def drain(self, quiet=30):
         self.op(OP_DRAIN, fields=[quiet])
@@ -446,14 +487,33 @@ def lanes_case():
     case.drain()
     case.egress(EGRESS_RANDOM_OFF)
 
-    # R6: a single busy group, rate reported only
+    # R6: a single busy group
     case.mark("R6 single busy group")
-    case.program(230, spread_ports(generator, 8))
+    length = 8
+    case.program(230, spread_ports(generator, length))
+
+    # Packets taken back to back on free lanes, each one hop behind the one before. The chain
+    # is long enough for the burst to take every walker in turn before the first retires, and
+    # the last packet takes walker 0 again. The last insert reuses the bank of the first, and
+    # goes in the middle of the chain, so that no two reads of the burst meet in a bank.
+    ports = [10 + 20 * i for i in range(FOLLOW_LENGTH)]
+    middle = FOLLOW_LENGTH // 2
+    for port in [ports[-1]] + ports[-2:middle:-1] + ports[middle - 1::-1] + [ports[middle]]:
+        case.insert(232, port, queue=4, vlan=0x232)
+    banks = [where & 7 for where, _ in case.model.chain(232)]
+    assert banks[-1] == banks[middle] and len(set(banks[:-1])) == gm.BANKS
+    burst = [case.descriptor(232, source=300) for _ in range(MAX_WALKERS + 1)]
+    case.send(burst)
+    case.drain()
+    case.op(OP_FOLLOW_CHECK, fields=[burst[0], len(burst), FOLLOW_CYCLES])
+
     case.traffic([230], 500)
     case.wait(200)
     case.op(OP_MEASURE, fields=[0])
     case.wait(1200)
-    case.op(OP_MEASURE, fields=[1] + text_fields("single_group_replications_per_cycle")[:10])
+    minimum = int(SINGLE_GROUP_SHARE * length / 6 * 1000)
+    case.op(OP_MEASURE, 0, minimum,
+            [1] + text_fields("single_group_replications_per_cycle")[:10])
     finish(case)
     return case
 
@@ -562,6 +622,30 @@ def splice_case():
     for delay in range(40, 92, 2):
         removed = deferred_delete(case, 401, removed, delay, source=1)
     case.set_credits(CREDITS)
+
+    # The deferred free waits for a packet taken before the unlink but not for one taken after
+    # it. The delete's head read and head write each hold desc_ready low for one edge, and the
+    # unlink of a middle entry falls between the two.
+    case.mark("deferred-free set at the unlink")
+    entries = case.program(410, [2, 4, 6], queue=1, vlan=0x22)
+    case.program(411, [10, 11, 12, 13], queue=3, vlan=0x33)
+    port, encap, where = entries[1]
+    bank = where & 7
+    case.set_credits(0)
+    case.egress(EGRESS_STALL, 0xF)
+    before = case.descriptor(410, source=1)
+    after = case.descriptor(411, source=1)
+    case.after_bookings((1, before), (2, after))
+    case.delete(410, port, encap)
+    case.command(gm.READ_FREE, bank, deferred_ok=True)
+    case.set_credits(3)
+    case.op(OP_WAIT_COPIES, fields=[before, 3])
+    case.wait(20)
+    case.model.release_deferred()
+    case.command(gm.READ_FREE, bank)
+    case.egress(EGRESS_RESUME, 0xF)
+    case.set_credits(CREDITS)
+    case.drain()
 
     # Single commands under a stream on the same group
     case.mark("commands under traffic")
@@ -675,6 +759,27 @@ def errors_case():
     case.command(gm.CORRUPT_ENTRY, tail_pointer, mask & ALL, mask >> 32)
     case.traffic([610], 2)
     case.drain()
+
+    # Every walker walks a ring of eight entries to the limit. Only the first and last entries
+    # of the ring make copies, so a walk ended one entry early or late changes the count.
+    case.mark("walk limit on every walker")
+    for port in range(RING_LENGTH, 0, -1):
+        case.insert(620, port, queue=2, vlan=0x345,
+                    suspended=int(port not in (1, RING_LENGTH)))
+    ring = model.chain(620)
+    first_pointer = ring[0][0]
+    tail_pointer, data = ring[-1]
+    looped = (data & ~0x1FFF) | first_pointer
+    mask = gm.ENTRY_CODE.encode(data) ^ gm.ENTRY_CODE.encode(looped)
+    case.command(gm.CORRUPT_ENTRY, tail_pointer, mask & ALL, mask >> 32)
+    ring_head = gm.HEAD_CODE.encode(gm.head_data(first_pointer, RING_LENGTH, 1))
+    groups = range(RING_GROUP, RING_GROUP + MAX_WALKERS)
+    for group in groups:
+        case.command(gm.CORRUPT_HEAD, group, ring_head ^ model.heads[group])
+    walks = [case.descriptor(group, source=400, share=True) for group in groups]
+    case.send(walks)
+    case.drain()
+    case.command(gm.READ_COUNTER, gm.WALK_LIMIT_ENDS, poll=True)
 
     # Free-list entries: a single error is corrected, a double error closes the list
     case.mark("R10 free list errors")
