@@ -418,8 +418,11 @@ The rule holds for these reasons.
 - A dropped descriptor stays in its group's queue until it retires by the
   normal rule, and the links of the packets behind it keep their order (S3).
 
-Packets of one group therefore follow each other about one hop apart. A single
-busy group with chains of L entries gives about L/6 copies a cycle. The order
+Packets of one group therefore follow each other about one hop apart. Without
+contention, a follower's copy of an entry is loaded at most 7 cycles (a hop and
+two) after its predecessor's copy of the same entry. A single busy group with
+chains of L entries gives about L/6 copies a cycle, and the testbench holds it
+to at least 80% of that. The order
 between copies of different groups, and between copies of one group to
 different ports, is free.
 
@@ -477,6 +480,9 @@ flight, because they can still hold the old pointer, and it follows from
 reserving the walker at acceptance (review R4). A walker that retires at that
 edge is not in the set, because its retire pulse wins. A walker accepted at
 that edge reads the new head or predecessor and is not needed in the set.
+The splice engine takes the snapshot two edges after an entry unlink reaches
+its macro and three after a head unlink. Walkers accepted in between are
+included as well, which only delays the release.
 
 Each retire pulse clears its bit in all slots. A slot whose set is empty is
 released between commands, and its entry is pushed on its bank's free list. A
