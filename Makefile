@@ -9,7 +9,7 @@ BUILD := build
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
--include murphi/model.mk
+include murphi/model.mk
 
 .PHONY: all check signoff-quick mutants signoff ci clean
 

@@ -1011,5 +1011,67 @@ becomes a directed test, and ``make model`` runs them outside CI.
 Model checking results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The results of both models, what each leaves out and what their writing
-decided are entered here from runs/.
+Two Murphi models are run by ``make model`` (about four and a half minutes on
+four threads). Each is checked in two scopes, because neither finished inside
+five minutes at the size of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - model and scope
+     - size
+     - states
+     - time
+   * - splice protocol, tables
+     - 1 group, 3 entries, 2 ports, 2 walkers, 2 deferred-free slots
+     - 22,738,572
+     - 55 s
+   * - splice protocol, handshake
+     - the same table and splice engine, resets of both domains, no descriptors
+     - 10,429,456
+     - 27 s
+   * - walker pipeline, walks
+     - 3 walkers of one group, 3 entries, every sorted chain of up to 3
+       entries at the start, 2 credits, no commands
+     - 4,762,590
+     - 27 s
+   * - walker pipeline, splice
+     - 2 walkers, 2 entries, 2 credits, 2 slots, INSERT and DELETE
+     - 21,152,300
+     - 107 s
+
+Both models check ownership (no walk reads an entry on a free list), data (a
+walk sees the old chain or the new one), order (copies of one group to one
+port leave in arrival order) and deadlock (every packet retires and every
+command ends). ``make model-bugs`` builds 22 broken variants, one for each rule
+below, and each fails with the error expected of it.
+
+What the models decided, all now part of this specification:
+
+- Releases of deferred-free slots go on while a delete waits for a free slot.
+  With releases only between commands, a ninth delete in a row waits for ever
+  (the model found this deadlock in an earlier wording). Covered by the
+  queue-full case of test=splice.
+- A removed entry keeps its next pointer and last flag until it is released,
+  or a walk that holds it skips the rest of its chain.
+- A splice at the head writes pointer, count and valid in one head write.
+- The snapshot holds the walkers busy at the start of the cycle in which the
+  unlink write reaches the macro, less any that retire at that edge.
+- The synchronisers of the command crossing are not reset by the receiving
+  domain's reset, the core's held result survives a core reset, the
+  acknowledge toggle is never seen ahead of the core-down level (it has two
+  more flop stages), and an abort wins over a completion seen in the same
+  cycle. Each of these failed in a variant with the wrong choice. The
+  directed tests are in test=handshake and test=mgmt_reset.
+- The ordering counterexamples of the review (R1, R2, R3, R4, R5 and S3) were
+  reproduced by the variants that drop each fix, and each is a directed test
+  of the testbench (see *Grayling-MGT design review*).
+
+The models leave out SEC-DED errors, the walk limit, suspended entries,
+commands other than INSERT and DELETE, the entry count and the host's
+four-phase bus. The message model has no lanes or head booking and makes
+reads atomic. The cycle model has one group, one bank and one lane, no
+resets (so credits across a reset are covered only by the testbench), and
+its splice scope has two walkers. The deadlock check is made in a quiet
+environment and is not a full liveness proof.
