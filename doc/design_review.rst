@@ -34,7 +34,7 @@ or would fail a sign-off check.
      - The next read issues only at an edge where the entry register frees:
        the copy is loaded, suppressed or moved into a pending slot that was
        empty at the start of the cycle.
-     - test=starve
+     - test=lanes
    * - R2
      - A group has one entry, port 3 with source prune. Packets A, B and C
        arrive back to back and B comes from port 3. A waits for a busy lane,
@@ -43,7 +43,7 @@ or would fail a sign-off check.
      - serious
      - A walker retires only after its predecessor, and a copy counts as sent
        only once it is loaded into a lane register.
-     - test=order, model checking
+     - test=lanes, model checking
    * - R3
      - B's predecessor lookup names walker A in the cycle A retires. A's slot
        is reused for C, which links behind B, and B and C then wait for each
@@ -53,7 +53,7 @@ or would fail a sign-off check.
        retirements. Each link has a valid bit cleared by its predecessor's
        retire pulse, which wins over a link written at the same edge. No link
        or deferred-free set tests whether a slot is busy.
-     - test=order, model checking
+     - test=lanes, model checking
    * - R4
      - With walkers allocated at the head read and every walker busy, the
        registered ``desc_ready`` has already let in a descriptor that has no
@@ -64,7 +64,7 @@ or would fail a sign-off check.
      - A walker is reserved when its descriptor is accepted and is active from
        that edge. ``desc_ready`` is high only when a walker is free for the
        next descriptor.
-     - test=workload, test=splice
+     - test=splice, model checking
    * - R5
      - Every insert and delete reads and rewrites the head, and nothing shares
        the head macros between commands and descriptors. With a descriptor to
@@ -73,7 +73,7 @@ or would fail a sign-off check.
      - serious
      - The splice engine books a head slot, and the intake holds
        ``desc_ready`` low for the one edge that would collide with it.
-     - test=splice
+     - test=splice, model checking
    * - R6
      - The order rule spaces one group's packets about a hop apart, so one
        busy group with 8-entry chains gives about 1.4 copies a cycle at any
@@ -84,7 +84,7 @@ or would fail a sign-off check.
        rate target applies to (many groups, chains of at least 4 entries,
        round trip within the credit count) and reports the single-group
        figure.
-     - test=workload, test=single_group
+     - test=workload, test=lanes (single-group figure)
    * - R7
      - 16 credits per lane hold four copies a cycle only up to a 12-cycle
        credit round trip. At 16 cycles the lanes give 3.76 copies a cycle and
@@ -104,7 +104,7 @@ or would fail a sign-off check.
        its toggle to 0 on the other side's reset, and a command cut by a core
        reset ends as aborted. The admission rule was later changed by S1 and
        S4.
-     - test=core_reset, test=mgmt_reset
+     - test=handshake, model checking
    * - R9
      - Lane 2 has no credits, so walker 6's clock gate stays closed through a
        20-cycle reset. The synchronous reset never reaches it, and after
@@ -149,7 +149,7 @@ or would fail a sign-off check.
        takes everything below it, regions are sized from the first
        synthesis's area per module, and SEC-DED moves into H2 (about 700 ps)
        so that H3 is transport only.
-     - placement report
+     - first placement (run record)
    * - R14
      - The macro halo narrows a 14 um channel to about 10 um of row, and the
        tap step places no taps in rows under 14 um, so the 30 um tap rule
@@ -157,7 +157,7 @@ or would fail a sign-off check.
      - minor
      - A script places a tap in every channel row segment, and the floorplan
        check counts them.
-     - early sign-off
+     - early sign-off on the placed design, floorplan check
    * - R15
      - A macro clock pin of 25 fF, about 50 flops' worth, added to a leaf
        that already carries 15 to 20 fF breaks the 60 ps clock slew limit and
@@ -165,7 +165,7 @@ or would fail a sign-off check.
      - minor
      - Each SRAM pair gets its own leaf buffer from its neighbours' tree node
        before timing repair.
-     - clock report of the first full sign-off
+     - clocks check of the first full sign-off (not run yet)
    * - R16
      - The head stage (head macro output, 26-bit SEC-DED and the write into a
        walker context) comes to about 870 ps of the 888 ps period.
@@ -174,13 +174,13 @@ or would fail a sign-off check.
        return register ends the head stage. The context is written one edge
        later together with the first arbiter output, and the first copy stays
        at 8 cycles.
-     - test=latency, placement report
+     - test=latency, first placement (run record)
    * - R17
      - Fed along every M9 strap, the IR analysis shows under 1% on any grid
        and says nothing about this one.
      - minor
      - Each rail is fed at the chip's bump sites over the block.
-     - IR analysis with bump sources
+     - IR analysis with bump sources (not run yet)
    * - S1
      - A management reset lands halfway through a 2,000-cycle insert walk. The
        core was working from data held in the management domain, which the
@@ -192,7 +192,7 @@ or would fail a sign-off check.
      - The core copies the command when it starts. A command is admitted
        only when the toggles are equal and the synchronised core-busy level
        is low.
-     - test=mgmt_reset
+     - test=handshake, model checking
    * - S2
      - A lane grant in the cycle in which the synchronised core reset becomes
        active takes a credit while the reset clears the lane register, so no
@@ -213,7 +213,7 @@ or would fail a sign-off check.
      - serious
      - A dropped descriptor's walker sends nothing and retires by the normal
        rule, after its predecessor.
-     - test=order, model checking
+     - test=splice, model checking
    * - S4
      - A core reset a few core cycles long (4 cycles are 3.6 ns) falls
        between two ``mgmt_clk`` edges, and the management side never sees it.
@@ -224,4 +224,4 @@ or would fail a sign-off check.
      - The core-down level lasts through the 512-cycle initialisation, so
        the management side always sees it. The core ignores requests until
        it has seen the request toggle equal to its own.
-     - test=core_reset
+     - test=handshake, model checking
