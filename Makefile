@@ -7,8 +7,10 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/flow.mk
 include tb/bench.mk
+include checks/checks.mk
 include murphi/model.mk
 
 .PHONY: all check signoff-quick mutants signoff ci clean
@@ -17,7 +19,7 @@ all: place
 
 # SIGN-OFF
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out $(BUILD)/signoff/quick
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
@@ -26,7 +28,7 @@ signoff: place
 	signoff run $(SIGNOFF_CONFIG)
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check signoff-quick mutants place check-floorplan early-placed equiv-placed
+ci: model-test cases-check signoff-quick mutants place check-floorplan checks early-placed equiv-placed
 
 clean:
 	rm -rf $(BUILD)/*

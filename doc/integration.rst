@@ -111,7 +111,7 @@ Clocks and resets
   reset is asserted.
 - ``rst_n`` must be low for at least 4 ``clk`` cycles and ``mgmt_rst_n`` for
   at least 4 ``mgmt_clk`` cycles. At power-up both must be low together for at
-  least 4 ``mgmt_clk`` cycles, because only that resets the lane credits.
+  least 8 ``mgmt_clk`` cycles, because only that resets the lane credits.
 - ``desc_ready`` falls directly with ``rst_n`` and ``reg_ack`` directly with
   ``mgmt_rst_n``. These are asynchronous paths through the block.
 - Either reset may be asserted alone at any time. The block keeps its lane

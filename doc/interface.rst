@@ -611,7 +611,7 @@ also sets the credits of all four lanes to 32.
 
 Both clocks must run during a reset. ``rst_n`` must be low for at least 4
 ``clk`` cycles, ``mgmt_rst_n`` for at least 4 ``mgmt_clk`` cycles, and both
-together for at least 4 ``mgmt_clk`` cycles at power-up.
+together for at least 8 ``mgmt_clk`` cycles at power-up.
 
 
 Where requests meet

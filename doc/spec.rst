@@ -717,7 +717,9 @@ register (to 32).
 
 Both clocks must run during a reset. ``rst_n`` must stay low for at least 4
 ``clk`` cycles and ``mgmt_rst_n`` for at least 4 ``mgmt_clk`` cycles. At
-power-up both must be low together for at least 4 ``mgmt_clk`` cycles.
+power-up both must be low together for at least 8 ``mgmt_clk`` cycles. With
+4, the synchronised core reset and the synchronised management level can
+overlap for as little as two core cycles, so 8 leaves margin.
 
 
 Scan

@@ -1,0 +1,122 @@
+# OWN CHECKS
+LAYOUT_DIR          ?= build/layout
+PYTHON              ?= python3
+CHECKS_DIR          := $(BUILD)/checks
+
+# The newest layout netlist and DEF, unless given
+CHECK_NETLIST       ?= $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/*.v) 2>/dev/null))
+CHECK_DEF           ?= $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/*.def) 2>/dev/null))
+CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
+CHECK_SCAN_TABLE    ?= $(LAYOUT_DIR)/scan_chains.tsv
+
+# Each netlist gets its own folder, named after the file
+CHECK_RUN_DIR = $(CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
+
+# LIMITS
+SCAN_CHAIN_COUNT      := 16
+SCAN_BALANCE_PCT      := 5
+PASS_THROUGH_WIDTH    := 576
+PASS_THROUGH_STAGES   := 3
+SLVT_MAX_PCT          := 32
+UTILISATION_PCT       := 57
+UTILISATION_TOLERANCE := 0.5
+RESET_TOGETHER_CYCLES := 8
+
+# KIT VIEWS
+CHECKS_KIT     := $(FLOW_HOME)/platforms/asap7
+CHECKS_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*))
+CHECKS_LEF     := $(foreach vt,L SL R,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(CHECKS_KIT)/lef/fakeram_256x64.lef $(CHECKS_KIT)/lef/fakeram7_256x32.lef
+CHECKS_MODELS  := $(wildcard rtl/models/*.v) $(wildcard tb/cells/*.v)
+
+# A missing input fails the check
+define check_need
+	@test -s "$(1)" || { echo "$(2): FAIL, no input $(if $(1),$(1),(none found))"; exit 1; }
+endef
+
+# Cell models for the netlist, written from Liberty where the project has no model of its own
+define check_cell_models
+	mkdir -p $(CHECK_RUN_DIR)
+	$(PYTHON) checks/cell_models.py --netlist $(CHECK_NETLIST) --liberty $(CHECKS_LIBERTY) \
+	  --have $(CHECKS_MODELS) --out $(CHECK_RUN_DIR)/cells.v
+endef
+
+# $(call check_judge,LOG,WORDS,CHECK): the run exited 0 and printed WORDS PASS and no WORDS FAIL
+define check_judge
+	@if [ $$(cat $(1).status) -eq 0 ] && grep -qx '$(2) PASS' $(1) && ! grep -q '$(2) FAIL' $(1); then \
+	  echo "$(3): PASS on $(CHECK_NETLIST)"; \
+	else \
+	  echo "$(3): FAIL on $(CHECK_NETLIST), see $(1)"; exit 1; \
+	fi
+endef
+
+# TARGETS
+.PHONY: checks check-scan-shift check-reset-x check-pass-through check-chains check-slvt \
+        check-utilisation
+
+CHECK_RUNS = check-reset-x,CHECK_NETLIST=$(SYNTH_NETLIST) \
+             check-reset-x,CHECK_NETLIST=$(CHECK_NETLIST) \
+             check-scan-shift,CHECK_NETLIST=$(CHECK_NETLIST) \
+             check-pass-through,CHECK_NETLIST=$(CHECK_NETLIST) \
+             check-chains,CHECK_NETLIST=$(CHECK_NETLIST) \
+             check-slvt,CHECK_DEF=$(CHECK_DEF) \
+             check-utilisation,CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF)
+
+# Every check runs even when one before it fails, and the table at the end says which ran.
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; rm -f $(CHECKS_DIR)/summary.txt; \
+	for run in $(CHECK_RUNS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$(echo $$run | tr ',' ' '); then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-19s %-5s %4d s  %s\n' $${run%%,*} $$result $$(( $$(date +%s) - start )) \
+	    "$$(echo $$run | cut -s -d, -f2- | sed 's/^[A-Z_]*=//')" >> $(CHECKS_DIR)/summary.txt; \
+	done; \
+	echo "checks at $$(git rev-parse --short HEAD 2>/dev/null):"; cat $(CHECKS_DIR)/summary.txt; \
+	exit $$status
+
+# SCAN SHIFT
+check-scan-shift:
+	$(call check_need,$(CHECK_NETLIST),$@)
+	$(call check_need,$(CHECK_SCAN_TABLE),$@)
+	$(check_cell_models)
+	$(PYTHON) checks/scan_patterns.py --table $(CHECK_SCAN_TABLE) --chains $(SCAN_CHAIN_COUNT) \
+	  --out $(CHECK_RUN_DIR)/scan_shift.hex
+	printf '%s\n' $(CHECK_NETLIST) $(CHECK_RUN_DIR)/cells.v $(CHECKS_MODELS) checks/scan_shift_tb.sv \
+	  > $(CHECK_RUN_DIR)/scan_shift.f
+	$(call checks_sim,$(CHECK_RUN_DIR)/scan_shift.f,scan_shift_tb,+patterns=$(CHECK_RUN_DIR)/scan_shift.hex) \
+	  > $(CHECK_RUN_DIR)/scan_shift.log 2>&1; echo $$? > $(CHECK_RUN_DIR)/scan_shift.log.status
+	@tail -n 40 $(CHECK_RUN_DIR)/scan_shift.log
+	$(call check_judge,$(CHECK_RUN_DIR)/scan_shift.log,SCAN SHIFT,$@)
+
+# FOUR-STATE RESET
+check-reset-x:
+	$(call check_need,$(CHECK_NETLIST),$@)
+	$(check_cell_models)
+	printf '%s\n' $(CHECK_NETLIST) $(CHECK_RUN_DIR)/cells.v $(CHECKS_MODELS) checks/reset_x_tb.sv \
+	  > $(CHECK_RUN_DIR)/reset_x.f
+	$(call checks_sim,$(CHECK_RUN_DIR)/reset_x.f,reset_x_tb,+together_cycles=$(RESET_TOGETHER_CYCLES)) \
+	  > $(CHECK_RUN_DIR)/reset_x.log 2>&1; echo $$? > $(CHECK_RUN_DIR)/reset_x.log.status
+	@tail -n 40 $(CHECK_RUN_DIR)/reset_x.log
+	$(call check_judge,$(CHECK_RUN_DIR)/reset_x.log,RESET X,$@)
+
+# STRUCTURE
+check-pass-through:
+	$(call check_need,$(CHECK_NETLIST),$@)
+	$(PYTHON) checks/structure.py pass-through --netlist $(CHECK_NETLIST) --lef $(CHECKS_LEF) \
+	  --width $(PASS_THROUGH_WIDTH) --stages $(PASS_THROUGH_STAGES) --clock clk
+
+check-chains:
+	$(call check_need,$(CHECK_NETLIST),$@)
+	$(call check_need,$(CHECK_SCAN_TABLE),$@)
+	$(PYTHON) checks/structure.py chains --netlist $(CHECK_NETLIST) --lef $(CHECKS_LEF) \
+	  --table $(CHECK_SCAN_TABLE) --chains $(SCAN_CHAIN_COUNT) --balance-pct $(SCAN_BALANCE_PCT)
+
+check-slvt:
+	$(call check_need,$(CHECK_DEF),$@)
+	$(PYTHON) checks/structure.py slvt --def $(CHECK_DEF) --max-pct $(SLVT_MAX_PCT)
+
+check-utilisation:
+	$(call check_need,$(CHECK_FLOORPLAN_DEF),$@)
+	$(PYTHON) checks/structure.py utilisation --def $(CHECK_FLOORPLAN_DEF) --lef $(CHECKS_LEF) \
+	  --target-pct $(UTILISATION_PCT) --tolerance-pct $(UTILISATION_TOLERANCE)
