@@ -18,6 +18,9 @@ export SLOW_LIBS        = $(foreach vt,LVT SLVT,\
                             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# The macros have a typical view only, which serves every corner; the SDC derates it by 10%.
+export TYPICAL_LIBS     = $(subst _SS_,_TT_,$(SLOW_LIBS))
+export FAST_LIBS        = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export SITE             = asap7sc7p5t
 export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*DC*
 
@@ -32,6 +35,9 @@ export CORE_UTILIZATION = 0.57
 export CORE_ASPECT      = 2.0
 export CORE_MARGIN      = 2.16
 export MACRO_HALO       = 2.0
+# Macros that touch break M4 spacing where their pin edges meet the next macro's obstruction, so
+# the two macro rows, and the heads and the wings, stand this far apart.
+export MACRO_GAP        = 0.96
 export ENTRY_CHANNEL    = 14.0
 export HEAD_CHANNEL_MIN = 6.0
 export HEAD_CHANNEL_MAX = 14.0
@@ -87,3 +93,38 @@ export HEAD_MACROS      = u_head_table.g_head*.u_macro
 export ENTRY_MACROS     = g_bank*.u_entry_bank.u_sram_sub*.u_macro
 export BANK_RETURN      = g_bank*u_entry_bank*
 export WALKER_ENTRY     = *walker*
+
+# CLOCK TREE
+# Both repair corners are loaded in one session from here on; the typical one serves the clock
+# slew report only.
+export CORNERS          = slow fast
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_BUFFERS    = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_MAX_SLEW   = 50
+export CLOCK_CLUSTER_DIAMETER = 40
+export CLOCK_MAX_SKEW   = 40
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SETUP_MARGIN     = 10
+export HOLD_MARGIN      = 10
+
+# CLOCK REPORT
+# Sign-off's rule for ASAP7: port registers within 5% of the period or 30 ps of the mean arrival,
+# whichever is more, at every corner, and clock pins within 60 ps of slew at the typical corner.
+export PORT_SKEW_SHARE  = 0.05
+export PORT_SKEW_LEAST  = 30
+export CLOCK_SLEW_LIMIT = 60
+export CLOCK_SLEW_CORNER = typical
+
+# ROUTING
+# Signals take M2 to M7 and reach the cells' pins on M1. The adjustment keeps a quarter of each
+# layer's tracks back for detailed routing.
+export ROUTE_ADJUSTMENT = 0.25
+export FILL_CELLS       = $(foreach vt,L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                            DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS
+# The kit ships no layout for the fakeram macros, so they stand in the GDS as their LEF pins.
+export KLAYOUT_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS         = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY  = ^fakeram

@@ -97,6 +97,7 @@ def main():
     aspect = setting("CORE_ASPECT")
     margin = setting("CORE_MARGIN")
     halo = setting("MACRO_HALO")
+    macro_gap = setting("MACRO_GAP")
     entry_channel = setting("ENTRY_CHANNEL")
     head_channel_min = setting("HEAD_CHANNEL_MIN")
     head_channel_max = setting("HEAD_CHANNEL_MAX")
@@ -159,7 +160,7 @@ def main():
     # Macros sit on the M4 grid from the die origin, so their M4 pins are on track. The top row
     # ends at the band edge, less what that grid takes off.
     top_row_y = snap_down(band_y0 - macro_h, M4_PITCH)
-    bottom_row_y = top_row_y - macro_h
+    bottom_row_y = snap_down(top_row_y - macro_h - macro_gap, M4_PITCH)
     pair_w = 2 * entry_w + entry_channel
     wing_w = 2 * pair_w
     centre_x0, centre_x1 = core_x0 + wing_w, core_x1 - wing_w
@@ -183,7 +184,7 @@ def main():
     # Four facing pairs placed back to back, centred between the wings; the channel takes what
     # the centre leaves, within its bounds.
     centre_w = centre_x1 - centre_x0
-    head_channel = min(head_channel_max, (centre_w - 8 * head_w) / 4)
+    head_channel = min(head_channel_max, (centre_w - 2 * macro_gap - 8 * head_w) / 4)
     if head_channel < head_channel_min:
         sys.exit(f"floorplan_plan: head channels of {head_channel:.2f} um, under {head_channel_min}")
     head_channel = math.floor(head_channel / SITE) * SITE

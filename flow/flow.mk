@@ -11,7 +11,8 @@ PNR_STAGE = $(PNR) -threads $(PNR_THREADS) -no_init -exit
 
 # TARGETS
 .PHONY: floorplan scan-swap power-grid taps place place-reports place-picture \
-        check-floorplan early-placed equiv-placed layout-stamps
+        check-floorplan early-placed equiv-placed layout-stamps cts check-clocks global-route \
+        detailed-route final gds
 
 floorplan:     $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap:     $(LAYOUT_DIR)/2_scan.odb
@@ -20,6 +21,11 @@ taps:          $(LAYOUT_DIR)/4_taps.odb
 place:         $(LAYOUT_DIR)/placed.odb place-reports place-picture
 place-reports: $(LAYOUT_DIR)/reports/placement.txt
 place-picture: $(LAYOUT_DIR)/placed.png
+cts:           $(LAYOUT_DIR)/5_cts.odb
+global-route:  $(LAYOUT_DIR)/6_global_route.odb
+detailed-route: $(LAYOUT_DIR)/7_route.odb
+final:         $(LAYOUT_DIR)/final.odb
+gds:           $(LAYOUT_DIR)/final.gds
 
 # STAMPS
 # A stage runs again when the hash of its inputs changes: its scripts, its settings and the
@@ -42,7 +48,7 @@ define run_stage
 endef
 
 FLOORPLAN_VARS   = DESIGN_NAME TECH_LEF CELL_LEFS MACRO_LEFS SITE CORE_UTILIZATION CORE_ASPECT \
-                   CORE_MARGIN MACRO_HALO ENTRY_CHANNEL HEAD_CHANNEL_MIN HEAD_CHANNEL_MAX \
+                   CORE_MARGIN MACRO_HALO MACRO_GAP ENTRY_CHANNEL HEAD_CHANNEL_MIN HEAD_CHANNEL_MAX \
                    BAND_TRACK_STEP PT_COLUMNS PT_COLUMN_FILL EDGE_TRACK_STEP REG_PORT_CENTRE \
                    NORTH_BAND_UNITS MACRO_ROW_UNITS HEAD_AREA_UNITS REGION_FILL_MAX LANE_UNITS LANE_FILL
 SCAN_VARS        = SCAN_ENABLE SCAN_TIE_CELL
@@ -52,6 +58,14 @@ TAPS_VARS        = TAP_CELL TAP_DISTANCE
 PLACE_VARS       = TAP_CELL SLOW_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE SIGNAL_LAYERS CLOCK_LAYERS \
                    PNR_THREADS PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_MGMT_CHAIN SCAN_MGMT_CLOCK \
                    SCAN_CORE_CLOCK SCAN_LOCKUP_CELL SCAN_RESETS
+CORNER_VARS      = CORNERS SLOW_LIBS FAST_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE SIGNAL_LAYERS \
+                   CLOCK_LAYERS PNR_THREADS
+CTS_VARS         = $(CORNER_VARS) CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SLEW \
+                   CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
+GLOBAL_ROUTE_VARS = $(CORNER_VARS) ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+DETAILED_ROUTE_VARS = $(CORNER_VARS)
+FINAL_VARS       = $(CORNER_VARS) TAP_CELL
+GDS_VARS         = TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KLAYOUT_TECH GDS_ALLOW_EMPTY
 REPORT_VARS      = REPORT_PATHS HEAD_MACROS ENTRY_MACROS BANK_RETURN WALKER_ENTRY
 
 $(LAYOUT_DIR)/1_floorplan.stamp: $(NETLIST) layout-stamps
@@ -66,6 +80,16 @@ $(LAYOUT_DIR)/4_taps.stamp: $(LAYOUT_DIR)/3_power_grid.stamp layout-stamps
 $(LAYOUT_DIR)/placed.stamp: $(LAYOUT_DIR)/4_taps.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load_timing.tcl \
 	  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py,$(PLACE_VARS))
+$(LAYOUT_DIR)/5_cts.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
+	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl,$(CTS_VARS))
+$(LAYOUT_DIR)/6_global_route.stamp: $(LAYOUT_DIR)/5_cts.stamp layout-stamps
+	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl,$(GLOBAL_ROUTE_VARS))
+$(LAYOUT_DIR)/7_route.stamp: $(LAYOUT_DIR)/6_global_route.stamp layout-stamps
+	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/load_corners.tcl,$(DETAILED_ROUTE_VARS))
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/7_route.stamp layout-stamps
+	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load_corners.tcl,$(FINAL_VARS))
+$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.stamp layout-stamps
+	$(call stamp,$< $(FLOW_DIR)/gds_merge.py,$(GDS_VARS))
 $(LAYOUT_DIR)/reports.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
 	$(call stamp,$< $(FLOW_DIR)/place_reports.tcl,$(REPORT_VARS))
 $(LAYOUT_DIR)/picture.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
@@ -89,6 +113,24 @@ $(LAYOUT_DIR)/4_taps.odb: $(LAYOUT_DIR)/4_taps.stamp | $(LAYOUT_DIR)/3_power_gri
 $(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/placed.stamp | $(LAYOUT_DIR)/4_taps.odb
 	$(call run_stage,place)
 
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.stamp | $(LAYOUT_DIR)/placed.odb
+	$(call run_stage,cts)
+
+$(LAYOUT_DIR)/6_global_route.odb: $(LAYOUT_DIR)/6_global_route.stamp | $(LAYOUT_DIR)/5_cts.odb
+	$(call run_stage,global_route)
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.stamp | $(LAYOUT_DIR)/6_global_route.odb
+	$(call run_stage,detailed_route)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp | $(LAYOUT_DIR)/7_route.odb
+	$(call run_stage,final)
+
+# The cells' layouts are read where the kit keeps them; the merged file is written under build/.
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp | $(LAYOUT_DIR)/final.odb
+	$(PYTHON) $(FLOW_DIR)/gds_merge.py --def $(LAYOUT_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ | tee $(LOGS)/gds_merge.out
+
 $(LAYOUT_DIR)/reports/placement.txt: $(LAYOUT_DIR)/reports.stamp | $(LAYOUT_DIR)/placed.odb
 	$(call run_stage,place_reports)
 	@cat $@
@@ -103,6 +145,15 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/picture.stamp | $(LAYOUT_DIR)/placed.odb
 check-floorplan: $(LAYOUT_DIR)/placed.odb
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_DIR)/placed.def \
 	  --plan $(LAYOUT_DIR)/floorplan_plan.json
+
+# Insertion delay, skew, port register arrivals and clock slew, on the tree stage or another
+# database (CLOCK_REPORT_DB).
+CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/5_cts.odb
+check-clocks: $(CLOCK_REPORT_DB)
+	CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT=$(LAYOUT_DIR)/reports/clocks.txt \
+	  $(PNR_STAGE) -log $(LOGS)/clock_report.log $(FLOW_DIR)/clock_report.tcl > $(LOGS)/clock_report.out 2>&1 \
+	  || { tail -n 30 $(LOGS)/clock_report.out; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/clocks.txt
 
 early-placed: $(LAYOUT_DIR)/placed.odb
 	$(MAKE) early EARLY_INPUT=$(LAYOUT_DIR)/placed.def

@@ -1,0 +1,191 @@
+read_db $::env(LAYOUT_DIR)/placed.odb
+source $::env(FLOW_DIR)/load_corners.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# MACRO CLOCK PINS
+# A macro clock pin loads as much as about 50 flops, so the macros are taken off the clock before
+# the tree is built and come back on leaf buffers of their own once it stands.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+
+# Each macro is paired with the macro whose clock pin is nearest: the two sub-banks of a bank and
+# the two heads of a facing pair share a channel.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+foreach iterm $macro_pins {
+  set best ""
+  foreach other $macro_pins {
+    if {$other eq $iterm} {
+      continue
+    }
+    set gap [distance [pin_centre $iterm] [pin_centre $other]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  set partner($iterm) $best
+}
+set macro_pairs {}
+foreach iterm $macro_pins {
+  if {$partner($partner($iterm)) ne $iterm} {
+    error "[[$iterm getInst] getName] and its nearest macro [[$partner($iterm) getInst] getName] are not a pair"
+  }
+  if {[lsearch -exact [join $macro_pairs] $iterm] < 0} {
+    lappend macro_pairs [list $iterm $partner($iterm)]
+  }
+}
+puts "clock tree: [llength $macro_pins] macro clock pins in [llength $macro_pairs] pairs"
+
+# CLOCK TREE
+# Clock wires are estimated on M5, which has about a third of the resistance of the platform's
+# default clock wire.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+
+# MACRO LEAF BUFFERS
+# A leaf buffer of the core tree drives flop clock pins directly, outside any clock gate. Each
+# macro pair hangs on a new buffer driven from the input of the nearest of them, so the macros
+# are clocked at the level of the flops beside them.
+proc register_leaf_buffers {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && $driver ne "" && $driver ni $leaves} {
+        lappend leaves $driver
+      }
+    }
+  }
+  return $leaves
+}
+set leaves [register_leaf_buffers $clock_net]
+if {[llength $leaves] == 0} {
+  error "the core clock tree has no leaf buffer that drives flops"
+}
+
+# A buffer whose place lies in a fence joins that fence's group, or legalising would push it out.
+proc fence_group {x y} {
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set index 0
+foreach pair $macro_pairs {
+  lassign [pin_centre [lindex $pair 0]] x0 y0
+  lassign [pin_centre [lindex $pair 1]] x1 y1
+  set middle [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  set nearest ""
+  foreach leaf $leaves {
+    set gap [distance [$leaf getLocation] $middle]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $leaf
+      set nearest_gap $gap
+    }
+  }
+  set node [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$index]
+  set leaf_net [odb::dbNet_create $block clock_macro_net_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $node
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $pair {
+    $iterm connect $leaf_net
+  }
+  $buffer setLocation [lindex $middle 0] [lindex $middle 1]
+  $buffer setPlacementStatus PLACED
+  set group [fence_group {*}$middle]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  puts [format "clock tree: %s and %s on %s, from %s at %.1f um" \
+    [[[lindex $pair 0] getInst] getName] [[[lindex $pair 1] getInst] getName] [$buffer getName] \
+    [$node getName] [expr {double($nearest_gap) / $dbu}]]
+  incr index
+}
+detailed_placement
+
+# TIMING REPAIR
+# The SDC is read again with the tree built, so the port delays count from the mean arrival at
+# the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# Repair may move cells to shorten late paths. Registers, clock gates and tree buffers are locked
+# meanwhile, because a flop moved 60 um from its leaf broke the clock slew limit.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set on_tree [regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set on_tree 1
+    }
+  }
+  if {$on_tree} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "clock tree: [llength $held] registers, gates and tree buffers held in place through repair"
+check_placement
+
+# REPORT
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  foreach {side word} {max setup min hold} {
+    set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+    puts [format "clock tree: %-5s %-4s worst slack %8.1f ps" $word $corner [get_property $worst slack]]
+  }
+}
+
+write_db $::env(LAYOUT_DIR)/5_cts.odb
+write_def $::env(LAYOUT_DIR)/5_cts.def

@@ -1,0 +1,61 @@
+read_db $::env(LAYOUT_DIR)/5_cts.odb
+source $::env(FLOW_DIR)/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+file mkdir $::env(LAYOUT_DIR)/reports
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_report_file $::env(LAYOUT_DIR)/reports/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Registers, clock gates and tree buffers stay where the tree put them, as in the tree stage.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set on_tree [regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set on_tree 1
+    }
+  }
+  if {$on_tree} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+# Setup and hold are repaired in one call: a setup repair on its own was taken back here because
+# it cost hold slack, and left 27 ends failing by up to 22 ps.
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/reports/congestion_repaired.rpt
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# FILL
+# Fill goes in before detailed routing, so the router sees every cell of the final rows.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# REPORT
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  foreach {side word} {max setup min hold} {
+    set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+    puts [format "global route: %-5s %-4s worst slack %8.1f ps" $word $corner [get_property $worst slack]]
+  }
+}
+
+write_db $::env(LAYOUT_DIR)/6_global_route.odb
+write_def $::env(LAYOUT_DIR)/6_global_route.def
+write_guides $::env(LAYOUT_DIR)/6_global_route.guide
