@@ -4,3 +4,7 @@ synth_w48_trial,2026-12-20,fdb104f,synthesis,-0.193,-40.4,,,,10860.5,73049,WALKE
 synth_w16_trial,2026-12-20,fdb104f,synthesis,-0.048,-0.90,,,,5313.4,34078,WALKERS 16 trial for the slope; estimate +0.003 ns; see Synthesis sizing
 synth_w48,2026-12-20,9f8d8ac,synthesis,-0.134,-40.1,,,,10824.7,72567,WALKERS 48 default; estimate +0.001 ns; equivalence and early sign-off pass
 place_w48,2026-12-20,9f8d8ac,global placement,0.050,0.000,,,,13141.5,82855,placed instances with taps and repair buffers; see First placement
+cts_w48_first,2026-12-20,cbf08f7,clock tree,0.023,0.000,0.010,,,,,macro leaf fix in; clock slew 67.3 ps at TT on a flop moved by repair; see Clock tree
+cts_w48,2026-12-20,49f671f,clock tree,0.015,0.000,0.010,,,,,registers and tree held through repair; port registers within 20.3 ps of the mean; see Clock tree
+route_w48_first,2026-12-20,49f671f,detailed route,0.022,0.000,0.010,0,16,,,macros abutting: 16 M4 spacing and short markers at macro edges; see Routing
+route_w48,2026-12-20,49f671f,detailed route,0.043,0.000,0.007,0,0,14590.2,98147,0.96 um macro gap; extracted SS setup and FF hold; see Routing
