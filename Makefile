@@ -24,8 +24,12 @@ signoff-quick:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+# The whole run, then the project's own checks on the final layout
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	$(MAKE) check-clocks checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check signoff-quick mutants place check-floorplan checks early-placed equiv-placed
