@@ -764,8 +764,16 @@ of cells for about 85,000 cells, and the macros take 14,045 um2
 (16 x 16.72 x 42.0 um and 8 x 8.36 x 42.0 um). The 27,045 um2 at 57% need
 47,447 um2, which as a 2:1 rectangle is 308 x 154 um (47,432 um2, 57.0%). Each
 region is then sized from the area per module of the first synthesis, not from
-the global figure. The placed areas and utilisation are to be entered from
-runs/ (see the README's results table).
+the global figure.
+
+As built, synthesis at 48 walkers gave 10,825 um2 of cells, so the core is
+(10,825 + 14,045) / 0.57 = 43,632 um2, or 295.38 x 147.69 um (547 rows). The
+die adds 2.16 um north and south and 4.32 um east and west, 304.02 x 152.01 um,
+so it is 2:1 as well. The band is 32.4 um, the walker strip below the wings
+28.3 um, and 0.96 um separates the two macro rows and the head row from the
+wings, because macros that touched broke M4 spacing at their pin edges. The
+table below keeps the plan's sizes; the placed areas per region are in the run
+records.
 
 Regions
 ~~~~~~~
