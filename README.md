@@ -1,0 +1,84 @@
+# Grayling-MGT
+
+Grayling-MGT is the multicast group replication table of the chassis switch
+traffic manager, one per ingress pipe. A packet descriptor names one of 2,048
+groups. The block walks that group's chain of SEC-DED protected entries and
+sends one 72-bit replication per entry to the egress queue manager on four
+credit-controlled lanes, while table commands from a 250 MHz register port
+insert and delete entries under traffic. It is built flat in ASAP7 at
+1.125 GHz with 48 walkers, 16 entry macros (8 logical banks, each two 256x64
+sub-banks) and 8 head macros, and it carries a neighbour's 576-bit bus through
+three flop stages.
+
+![Placed layout](doc/layout_placed.png)
+
+The picture is the placed design (`make place-picture`): the pass-through band
+in the north, the two wings of bank pairs and the head row below it, and the
+walker region in the south and centre.
+
+## Status
+
+The design is **not signed off**. The RTL is frozen at commit `9f8d8ac`
+(later RTL changes need a reason from a report, a review or a failing test).
+The layout runs from the netlist to GDS with no router violation and meets
+functional setup and hold at every corner after extraction. The first whole
+sign-off run leaves shift-mode hold and two electrical items open; they are
+listed, with figures, in `signoff/pending`.
+
+| target (the specification's) | limit | measured | run, commit |
+|---|---|---|---|
+| hop latency, uncontended | at most 5 cycles | 5 | testbench `test=latency`, cdd9f30 |
+| first-copy latency, uncontended | at most 9 cycles | 8 | testbench `test=latency`, cdd9f30 |
+| sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 (4.000 copies a cycle at 48 walkers) | testbench `test=workload`, cdd9f30 |
+| synthesized cells | about 85,000 | 72,567 at 48 walkers, the largest legal count | synthesis, 9f8d8ac (runs/synth_sizing.rst) |
+| functional setup, SS 0.63 V 100 C, 5% OCV, 27 ps | slack at least 0 | +42.7 ps after extraction | routing, 49f671f (runs/routing.rst) |
+| functional hold at SS and FF, 8 ps | slack at least 0 | +14.9 ps at SS, +7.3 ps at FF | routing, 49f671f |
+| shift-mode hold | slack at least 0 | -0.167 ns at SS (82 ends) | first whole sign-off, 49f671f (runs/signoff.rst) |
+| SLVT share of instances | at most 32% | 11.95% of all instances in the final DEF | own checks (runs/own_checks.rst) |
+| starting utilization, 2:1 outline | 57% | 57.01%, core 295.38 x 147.69 um | own checks |
+| scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops, flushed in simulation | own checks |
+| pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks |
+| routing | M1 to M7 signals, clean | 0 router violations | routing, 49f671f |
+| static IR drop per rail | at most 3% | not yet read | |
+| line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | sign-off coverage check |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants check, cdd9f30 |
+
+Closed: function, latency and rate, walker count, coverage and mutants,
+functional timing after routing, routing, scan chains and the pass-through.
+Open: shift-mode hold, the `scan_en` slew and port buffers (electrical), and
+the sign-off items the first whole run had not reported (drc, power, IR,
+clocks, gate-level simulation, the RTL comparison and the constraint checks).
+
+## Repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; rtl/models holds the macro simulation models |
+| tb/ | the self-checking testbench |
+| model/ | the Python reference model and the generator of tests/cases |
+| murphi/ | Murphi models of the splice protocol and the walker pipeline |
+| constraints/ | SDC for the functional and scan shift modes |
+| flow/ | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts with their settings |
+| checks/ | the project's own checks: scan shift, four-state reset, pass-through, chains, SLVT share, utilization |
+| tools/ | everything specific to the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| doc/ | specification, interface, design review and integration notes |
+| runs/ | the run table (runs/runs.csv) and a record of each run that decided something |
+
+## Building and testing
+
+The project needs the `signoff` command (its sign-off), Verilator, OpenROAD,
+KLayout, Python 3, the ASAP7 platform under `$FLOW_HOME`, and the synthesis,
+layout, simulation and equivalence tools named in tools/README.rst. `build/`
+may be a link to a cache folder.
+
+The test command is `make ci` (what `.ci/run` calls).
+
+| command | result |
+|---|---|
+| `make ci` | model tests, case check, sign-off of lock, design, bench and goals, mutants, the flow through placement, the floorplan check, the own checks, early sign-off on the placed design and equivalence of the placed netlist |
+| `make bench` | every testbench run in Verilator |
+| `make synth`, `make place`, `make gds` | synthesis, layout through placement, layout through GDS |
+| `make checks`, `make check-clocks` | the own checks and the clock report on the newest layout |
+| `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
+| `make signoff` | the layout to GDS, the whole sign-off run, then the own checks |
