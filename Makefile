@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/views.mk
 include tb/bench.mk
 include checks/checks.mk
 include murphi/model.mk

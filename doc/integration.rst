@@ -11,7 +11,8 @@ reset, test and power it. Ports, registers and transfer rules are specified in
 Views
 -----
 
-The Makefile builds these views from the routed database.
+``make views`` builds these views from the routed database into
+``build/layout/views``.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +21,8 @@ The Makefile builds these views from the routed database.
    * - view
      - contents
    * - GDS
-     - The routed block with the macros merged in.
+     - The routed block. The kit ships no layout for the fakeram macros, so
+       they stand in the GDS as the pin shapes of their LEF views.
    * - LEF
      - The abstract: outline, pins and routing obstructions, with the M9
        supply straps as pins.
@@ -30,19 +32,23 @@ The Makefile builds these views from the routed database.
    * - netlist
      - The final Verilog netlist, with scan stitched.
    * - SPEF
-     - Extracted parasitics per corner.
+     - Extracted parasitics (one set of RC rules serves every corner).
    * - SDC
      - One file per mode: ``func`` (``clk`` and ``mgmt_clk``) and ``shift``
        (``scan_clk`` on both clock ports).
 
 The SRAM timing view of the kit is typical only and is derated by 10%, so
-Liberty figures that include a macro path are estimates.
+Liberty figures that include a macro path are estimates. The models are
+written from an SDC without the input driving cell, because a model would
+count it into every arc, and they leave out path exceptions with ``-through``
+or ``-to`` (the crossing bounds), which can only make them tighter.
 
 
 Placement and ports
 -------------------
 
-The core is 308 x 154 um, long side east-west. If the block is mirrored about
+The die is 304.02 x 152.01 um and the core 295.38 x 147.69 um, long side
+east-west. If the block is mirrored about
 its north-south axis, ``pt_in`` and ``pt_out`` face the other way.
 
 .. list-table::
