@@ -1,0 +1,47 @@
+Mutants
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the testbench must catch at least 26 and 14 of them. The
+first run on the 48-walker RTL, with the bench at commit 95ab6cc, caught 27
+and 12, which failed the control bar. Each survivor was worked through from
+the specification to see whether anything at the ports changes.
+
+Tests added
+-----------
+
+- A delete's unlink write racing a walker (the snapshot's edge). The bench
+  now finds the delete's two head accesses at the ports, where each holds
+  ``desc_ready`` low for one edge, offers one packet just after each, and
+  checks with READ_FREE that the entry stays held until the packet that read
+  the old chain has retired, and no longer.
+- A same-group follower on every walker. 49 back-to-back packets of one
+  9-entry group reuse every walker once; each packet's copy of an entry must
+  come 1 to 7 cycles after its predecessor's, the bound derived from the
+  pipeline (a hop and two). A walker that never sees its predecessor's loads
+  gives lags of up to 38 cycles.
+- The walk limit on every walker. 48 groups point into an 8-entry loop with
+  two copying entries, so a correct walk gives exactly 1,024 copies and a
+  walk that ends one entry early or late gives 1,023 or 1,025.
+
+Survivors left
+--------------
+
+The final run at commit cdd9f30 caught 28 of 30 and 16 of 20. The six
+survivors change nothing at the ports, for these reasons, and stay as
+survivors (the bars allow for them):
+
+- Return register clock gate enabled outside reset. It only loads the
+  register on edges where its valid bit is cleared at the same time, and
+  every reader looks only while that bit is high.
+- Three mutants of a walker's read-in-flight flag (stuck, inverted or
+  ignoring the capture). A walker-tagged return on the walker's bank arrives
+  exactly three cycles after that walker's own grant, each walker has at
+  most one read in flight, and splice returns are masked, so the flag never
+  changes which return is taken.
+- Deferred-free slot 1's pointer loaded at its release edge. At that edge
+  the slot goes invalid after its pointer has been used, and the next
+  snapshot into the slot writes the pointer again. The splice and random
+  runs passed with it on.
+
+CI runs the mutant check on every landing (about 6 minutes on this machine).
