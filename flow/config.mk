@@ -2,6 +2,7 @@
 export DESIGN_NAME      = grayling_mgt
 export NETLIST          ?= build/synth/grayling_mgt.v
 export SDC_FUNC         ?= constraints/grayling_mgt_func.sdc
+export SDC_SHIFT        ?= constraints/grayling_mgt_shift.sdc
 export LAYOUT_DIR       ?= build/layout
 
 # KIT
@@ -88,6 +89,7 @@ export SCAN_MGMT_CLOCK  = mgmt_clk
 export SCAN_CORE_CLOCK  = clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_RESETS      = rst_n mgmt_rst_n
+export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export REPORT_PATHS     = 20
 export HEAD_MACROS      = u_head_table.g_head*.u_macro
 export ENTRY_MACROS     = g_bank*.u_entry_bank.u_sram_sub*.u_macro
@@ -105,6 +107,8 @@ export CLOCK_MAX_SLEW   = 50
 export CLOCK_CLUSTER_DIAMETER = 40
 export CLOCK_MAX_SKEW   = 40
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# The management tree is delayed at its root by a chain of these until it arrives with the core tree.
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 10
 
@@ -120,6 +124,8 @@ export CLOCK_SLEW_CORNER = typical
 # Signals take M2 to M7 and reach the cells' pins on M1. The adjustment keeps a quarter of each
 # layer's tracks back for detailed routing.
 export ROUTE_ADJUSTMENT = 0.25
+# Detailed routing and extraction come after the last slew repair, so it keeps 10% of each limit.
+export SLEW_MARGIN      = 10
 export FILL_CELLS       = $(foreach vt,L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                             DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 

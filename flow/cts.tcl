@@ -144,11 +144,47 @@ foreach pair $macro_pairs {
 }
 detailed_placement
 
-# TIMING REPAIR
-# The SDC is read again with the tree built, so the port delays count from the mean arrival at
-# the registers.
+# MANAGEMENT TREE DELAY
+# In shift mode one clock drives both clock ports, and the small management tree reached its flops
+# 170 ps before the core tree did at SS, so every held command word into the core missed hold by
+# that much. Buffers go in at the management root, one at a time, until its mean arrival is within
+# half a buffer of the core tree's. The functional mode loses nothing, as its clocks are unrelated.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc -mode func $::env(SDC_FUNC)
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk slow]
+set gap [expr {$core_mean - [mean_clock_arrival mgmt_clk slow]}]
+set step 0.0
+set delays 0
+while {$gap > max($step / 2.0, 1.0)} {
+  set root_net [[$block findBTerm mgmt_clk] getNet]
+  set root [[lindex [$root_net getITerms] 0] getInst]
+  lassign [$root getLocation] x y
+  set buffer [insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_mgmt_delay_$delays -net_name clock_mgmt_delay_net_$delays]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  incr delays
+  estimate_parasitics -placement
+  set last $gap
+  set gap [expr {$core_mean - [mean_clock_arrival mgmt_clk slow]}]
+  set step [expr {$last - $gap}]
+  if {$step <= 0 || $delays > 30} {
+    error "the management tree does not come nearer the core tree: $delays buffers, $gap ps apart"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  puts [format "clock tree: %s mean arrival clk %.1f ps, mgmt_clk %.1f ps, %d delay buffers" $corner \
+    [mean_clock_arrival clk $corner] [mean_clock_arrival mgmt_clk $corner] $delays]
+}
+
+# TIMING REPAIR
+# The SDC is read again with the trees built, so the port delays count from the mean arrival at
+# the registers. Hold is repaired in both modes.
+read_sdc -mode func $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/load_shift.tcl
 estimate_parasitics -placement
 
 # Repair may move cells to shorten late paths. Registers, clock gates and tree buffers are locked
@@ -180,10 +216,10 @@ check_placement
 
 # REPORT
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
+foreach scene {slow fast shift_slow shift_fast} {
   foreach {side word} {max setup min hold} {
-    set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
-    puts [format "clock tree: %-5s %-4s worst slack %8.1f ps" $word $corner [get_property $worst slack]]
+    set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
+    puts [format "clock tree: %-5s %-10s worst slack %8.1f ps" $word $scene [get_property $worst slack]]
   }
 }
 

@@ -12,7 +12,7 @@ PNR_STAGE = $(PNR) -threads $(PNR_THREADS) -no_init -exit
 # TARGETS
 .PHONY: floorplan scan-swap power-grid taps place place-reports place-picture \
         check-floorplan early-placed equiv-placed layout-stamps cts check-clocks global-route \
-        detailed-route final gds
+        detailed-route final gds route-check equiv-final
 
 floorplan:     $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap:     $(LAYOUT_DIR)/2_scan.odb
@@ -57,12 +57,13 @@ POWER_GRID_VARS  = RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP M6_M7
 TAPS_VARS        = TAP_CELL TAP_DISTANCE
 PLACE_VARS       = TAP_CELL SLOW_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE SIGNAL_LAYERS CLOCK_LAYERS \
                    PNR_THREADS PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_MGMT_CHAIN SCAN_MGMT_CLOCK \
-                   SCAN_CORE_CLOCK SCAN_LOCKUP_CELL SCAN_RESETS
+                   SCAN_CORE_CLOCK SCAN_LOCKUP_CELL SCAN_RESETS PORT_BUFFER SCAN_ENABLE
 CORNER_VARS      = CORNERS SLOW_LIBS FAST_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE SIGNAL_LAYERS \
                    CLOCK_LAYERS PNR_THREADS
 CTS_VARS         = $(CORNER_VARS) CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SLEW \
-                   CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
-GLOBAL_ROUTE_VARS = $(CORNER_VARS) ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+                   CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN \
+                   HOLD_MARGIN
+GLOBAL_ROUTE_VARS = $(CORNER_VARS) SCAN_ENABLE ROUTE_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 DETAILED_ROUTE_VARS = $(CORNER_VARS)
 FINAL_VARS       = $(CORNER_VARS) TAP_CELL
 GDS_VARS         = TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KLAYOUT_TECH GDS_ALLOW_EMPTY
@@ -81,13 +82,16 @@ $(LAYOUT_DIR)/placed.stamp: $(LAYOUT_DIR)/4_taps.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load_timing.tcl \
 	  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py,$(PLACE_VARS))
 $(LAYOUT_DIR)/5_cts.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
-	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl,$(CTS_VARS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl \
+	  $(FLOW_DIR)/load_shift.tcl,$(CTS_VARS))
 $(LAYOUT_DIR)/6_global_route.stamp: $(LAYOUT_DIR)/5_cts.stamp layout-stamps
-	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl,$(GLOBAL_ROUTE_VARS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl \
+	  $(FLOW_DIR)/load_shift.tcl,$(GLOBAL_ROUTE_VARS))
 $(LAYOUT_DIR)/7_route.stamp: $(LAYOUT_DIR)/6_global_route.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/load_corners.tcl,$(DETAILED_ROUTE_VARS))
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/7_route.stamp layout-stamps
-	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load_corners.tcl,$(FINAL_VARS))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load_corners.tcl \
+	  $(FLOW_DIR)/load_shift.tcl,$(FINAL_VARS))
 $(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.stamp layout-stamps
 	$(call stamp,$< $(FLOW_DIR)/gds_merge.py,$(GDS_VARS))
 $(LAYOUT_DIR)/reports.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
@@ -160,3 +164,12 @@ early-placed: $(LAYOUT_DIR)/placed.odb
 
 equiv-placed: $(LAYOUT_DIR)/placed.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v
+
+# The CI gate on the routed design: router markers, open nets, unconstrained ends, slack that the
+# pending list doesn't hold, macros and supplies, all from the final stage's own checks.
+route-check: $(LAYOUT_DIR)/final.odb
+	$(PYTHON) $(FLOW_DIR)/route_check.py --checks $(LAYOUT_DIR)/reports/route_checks.txt \
+	  --pending signoff/pending --design $(DESIGN_NAME)
+
+equiv-final: $(LAYOUT_DIR)/final.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v

@@ -1,7 +1,8 @@
 read_db $::env(LAYOUT_DIR)/5_cts.odb
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc -mode func $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/load_shift.tcl
 
 set block [ord::get_db_block]
 file mkdir $::env(LAYOUT_DIR)/reports
@@ -30,7 +31,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+# The scan enable is held constant in both modes, so its tree would get no slew repair. Its case
+# analysis is lifted for the repair and comes back with the constraints.
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+}
+repair_design -slew_margin $::env(SLEW_MARGIN)
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
 # Setup and hold are repaired in one call: a setup repair on its own was taken back here because
 # it cost hold slack, and left 27 ends failing by up to 22 ps.
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
@@ -49,10 +59,10 @@ check_placement
 
 # REPORT
 estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
+foreach scene {slow fast shift_slow shift_fast} {
   foreach {side word} {max setup min hold} {
-    set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
-    puts [format "global route: %-5s %-4s worst slack %8.1f ps" $word $corner [get_property $worst slack]]
+    set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
+    puts [format "global route: %-5s %-10s worst slack %8.1f ps" $word $scene [get_property $worst slack]]
   }
 }
 
