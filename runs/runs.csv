@@ -8,3 +8,5 @@ cts_w48_first,2026-12-20,cbf08f7,clock tree,0.023,0.000,0.010,,,,,macro leaf fix
 cts_w48,2026-12-20,49f671f,clock tree,0.015,0.000,0.010,,,,,registers and tree held through repair; port registers within 20.3 ps of the mean; see Clock tree
 route_w48_first,2026-12-20,49f671f,detailed route,0.022,0.000,0.010,0,16,,,macros abutting: 16 M4 spacing and short markers at macro edges; see Routing
 route_w48,2026-12-20,49f671f,detailed route,0.043,0.000,0.007,0,0,14590.2,98147,0.96 um macro gap; extracted SS setup and FF hold; see Routing
+route_w48_shift_first,2026-12-20,e2ea86c,detailed route,0.040,0.000,0.002,0,0,,,management root delayed to the core tree; shift scenes repaired; scan_en slew 403 ps with its case lifted; see Shift mode
+route_w48_shift,2026-12-20,e2ea86c,detailed route,0.026,0.000,0.001,0,0,14892.7,101991,scan_en repaired with its case lifted (285.8 ps); 694 port buffers; shift hold +12.0 ps SS; see Shift mode

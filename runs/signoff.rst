@@ -1,14 +1,17 @@
-First sign-off on the routed layout
-===================================
+Sign-off on the routed layout
+=============================
+
+First run
+---------
 
 We started the first whole sign-off run on the routed layout of the routing
 record (``final.def`` and ``final.gds``) with four jobs, at commit 49f671f.
-This record holds what it had reported after 23 minutes. The run had not
-finished then, so its verdict, drc, routing, power, ir, clocks, gatesim and
-the constraint checks are not read here.
+It stopped after 23 minutes without a verdict, 19 of its 100 drc windows
+done, so drc, routing, power, ir, clocks, gatesim, rtl and the constraint
+checks were never reported. This section holds what it had reported.
 
 Passed
-------
+~~~~~~
 
 lock, size, design, structure (once the lockup latch was listed), bench,
 equiv (the routed netlist against the RTL, with ``scan_en`` at 0), lvs (metal
@@ -18,7 +21,7 @@ parasitics. Their pending rows were removed. Setup and hold in the functional
 mode pass at SS, TT and FF with extracted parasitics.
 
 Failed
-------
+~~~~~~
 
 Hold in the shift mode fails at every corner::
 
@@ -30,9 +33,10 @@ In the shift mode one clock drives both trees. The management tree reaches its
 flops at about 120 ps and the core tree at about 290 ps (SS), so the held
 command words that cross into the core miss hold by the difference, and the
 ``reg_`` outputs, launched from the early tree, miss against the mean arrival
-of all shift registers. The flow repairs the functional mode only. The next
-run builds the management tree to the core tree's insertion delay, which
-costs nothing in the functional mode, where the clocks are asynchronous.
+of all shift registers. The flow repairs the functional mode only. The
+management tree is now delayed to the core tree's insertion delay, and the
+shift mode is repaired beside the functional one (see Shift mode, scan enable
+and port buffers).
 
 Electrical fails on two counts::
 
@@ -44,4 +48,84 @@ Electrical fails on two counts::
 The slew misses are on the ``scan_en`` tree, which is under case analysis in
 the flow's constraints and so gets no slew repair after the tree. The ports
 without a buffer are the control ports that placement repair left bare.
-Both stay in the pending list with these figures.
+Both are fixed in the same record.
+
+Second run
+----------
+
+We ran the whole sign-off again on the layout of the shift mode record
+(``route_w48_shift``), at commit e2ea86c with that record's flow changes not
+yet committed, with twelve jobs and ``--record``. The pending list held only
+the record row, since every other row was either fixed or had never been
+reached. The run took 54 minutes (3,227 s), most of it the constraint audit of each
+mode at SS.
+
+::
+
+    SIGNOFF FAIL grayling_mgt (not signed off): 27 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check failed only on its own pending row: this run wrote the first
+``runs/signoff.csv`` (20 figures, not compared), so that row is gone and the
+next run compares against it. That leaves ir, which stays pending. Every other check passed or had
+nothing to judge: lock, size, placement, structure, design, grid, bench,
+coverage, macros, crossings, equiv, parasitics, electrical, slack, corners,
+lvs, gatesim, rtl, power, drc, mutants, routing, exceptions, clocks,
+constrained, sdc and goals.
+
+Excerpt of the report::
+
+    PASS  electrical   13 of 13 items passed, 730 s
+    PASS  slack        36 of 36 items passed, 738 s
+    PASS  gatesim      20 of 20 items passed, 1260 s
+    PASS  rtl          7 of 7 items passed, 1337 s
+    PASS  power        4 of 4 items passed, 1598 s
+    PASS  drc          3 of 3 items passed, 1839 s
+            note: the deck ran on 100 of the die's 496 windows; --seed draws others
+            note: 89979 markers lie in 14 rules that stock blocks break too, and are not judged
+    FAIL  ir           0 of 2 items passed, 1907 s
+            fail drop/VDD: 9.1056 % (at most 3), 63.7 mV at u_pass_through.west_stage[11]$_DFF_P_ (33.507, 148.77)
+            fail drop/VSS: 9.2249 % (at most 3), 64.6 mV at hold34782 (33.507, 148.5)
+    PASS  routing      6 of 6 items passed, 2037 s
+    PASS  exceptions   3 of 3 items passed, 3224 s
+    PASS  clocks       13 of 13 items passed, 3225 s
+    PASS  constrained  19 of 19 items passed, 3225 s
+            note: timed by set_max_delay alone, with no port budget: mgmt_rst_n, rst_n
+    PASS  sdc          23 of 23 items passed, 3227 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row grayling_mgt:record: remove the row
+            note: 20 figures were written to runs/signoff.csv, not compared
+
+Shift hold and the ``reg_rdata`` output hold now pass at every corner. The
+thinnest ends are hold into the head macros' write data at FF in both modes
+(+0.1 ps, ``u_splice_engine.head_wdata[30]`` to ``g_head[3]``), where the flow
+read +1.0 ps.
+
+=====================  ===============  ===============
+item                   first run        second run
+=====================  ===============  ===============
+hold shift SS          -167.3 ps        +11.7 ps
+output hold shift SS   -66.3 ps         pass
+hold func FF           pass             +0.1 ps
+setup func SS          pass             +29.6 ps
+scan_en slew at SS     333 ps           pass
+ports without buffer   10               0
+ir drop VDD            not reached      9.11%
+=====================  ===============  ===============
+
+IR drop
+~~~~~~~
+
+The drop lies along the whole north band, on both rails. In 30 x 15 um tiles
+the worst drop is 25 to 65 mV across the band's width (y above 120 um),
+against 21 mV for 3%, and under 24 mV everywhere below it. VSS, whose feed
+points stand at y = 145 and 149 um over the band, drops as much as VDD, so the feed
+points are not the cause. The grid is: the M6 straps stop below the band to
+leave its tracks to the pass-through bus, and nothing joins the band's M5
+straps (0.12 um wide) to the M7 straps above them, so the band's current runs
+down up to 32 um of M5 to the first M6 strap. The drop grows with height in
+the band accordingly. The west end is worst (63.7 mV), where the ``pt_in``
+port buffers of this change sit beside the west flop column.
+
+The fix belongs in the power grid: M5 to M7 connections in the band where the
+M6 tracks between the bus wires allow, or wider M5 straps there. It was not
+tried in this run.
