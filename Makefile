@@ -28,12 +28,16 @@ mutants:
 # The whole run, then the project's own checks on the final layout
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
-	$(MAKE) check-clocks checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 || status=1; \
+	$(MAKE) route-check check-clocks checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check signoff-quick mutants place check-floorplan checks early-placed equiv-placed
+CI_STEPS = model-test cases-check signoff-quick mutants place check-floorplan early-placed \
+           equiv-placed final route-check equiv-final check-clocks checks
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*
