@@ -20,34 +20,41 @@ walker region in the south and centre.
 
 The design is **not signed off**. The RTL is frozen at commit `9f8d8ac`
 (later RTL changes need a reason from a report, a review or a failing test).
-The layout runs from the netlist to GDS with no router violation and meets
-functional setup and hold at every corner after extraction. The first whole
-sign-off run leaves shift-mode hold and two electrical items open; they are
-listed, with figures, in `signoff/pending`.
+The layout runs from the netlist to GDS in about seven minutes. The first
+whole sign-off run on it, at commit `e2ea86c` with the flow changes of
+`98599d0`, passed 27 checks and failed static IR drop (its `record` failure
+was the first `runs/signoff.csv`, now committed):
+
+    SIGNOFF FAIL grayling_mgt (not signed off): 27 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+IR drop is the one row in `signoff/pending`. Figures are from that run unless
+the last column says otherwise.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| hop latency, uncontended | at most 5 cycles | 5 | testbench `test=latency`, cdd9f30 |
-| first-copy latency, uncontended | at most 9 cycles | 8 | testbench `test=latency`, cdd9f30 |
-| sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 (4.000 copies a cycle at 48 walkers) | testbench `test=workload`, cdd9f30 |
+| hop latency, uncontended | at most 5 cycles | 5 | testbench `test=latency` |
+| first-copy latency, uncontended | at most 9 cycles | 8 | testbench `test=latency` |
+| sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 (4.000 copies a cycle at 48 walkers) | testbench `test=workload` |
 | synthesized cells | about 85,000 | 72,567 at 48 walkers, the largest legal count | synthesis, 9f8d8ac (runs/synth_sizing.rst) |
-| functional setup, SS 0.63 V 100 C, 5% OCV, 27 ps | slack at least 0 | +42.7 ps after extraction | routing, 49f671f (runs/routing.rst) |
-| functional hold at SS and FF, 8 ps | slack at least 0 | +14.9 ps at SS, +7.3 ps at FF | routing, 49f671f |
-| shift-mode hold | slack at least 0 | -0.167 ns at SS (82 ends) | first whole sign-off, 49f671f (runs/signoff.rst) |
-| SLVT share of instances | at most 32% | 11.95% of all instances in the final DEF | own checks (runs/own_checks.rst) |
-| starting utilization, 2:1 outline | 57% | 57.01%, core 295.38 x 147.69 um | own checks |
+| setup, SS 0.63 V 100 C, 5% OCV, 27 ps | slack at least 0 | +29.6 ps func, +4.80 ns shift | whole sign-off |
+| hold at SS and FF, 8 ps | slack at least 0 | +0.1 ps at FF, +11.7 ps at SS (both modes) | whole sign-off |
+| port registers near the mean clock arrival | 5% or 30 ps | 20.9 ps | whole sign-off |
+| static IR drop per rail | at most 3% | **9.2% (VSS), 9.1% (VDD): open** | whole sign-off |
+| power at the workload | | 135.6 mW (112.6 mW in the macros) | whole sign-off |
+| SLVT share of instances | at most 32% | 11.95% | own checks (runs/own_checks.rst) |
+| starting utilization, 2:1 outline | 57% | 57.01%; core 295.38 x 147.69 um, die 304.02 x 152.01 um | own checks |
 | scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops, flushed in simulation | own checks |
 | pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks |
-| routing | M1 to M7 signals, clean | 0 router violations | routing, 49f671f |
-| static IR drop per rail | at most 3% | not yet read | |
-| line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | sign-off coverage check |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants check, cdd9f30 |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | whole sign-off |
+| line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | whole sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | whole sign-off (runs/mutants.rst) |
 
 Closed: function, latency and rate, walker count, coverage and mutants,
-functional timing after routing, routing, scan chains and the pass-through.
-Open: shift-mode hold, the `scan_en` slew and port buffers (electrical), and
-the sign-off items the first whole run had not reported (drc, power, IR,
-clocks, gate-level simulation, the RTL comparison and the constraint checks).
+timing in both modes at every corner, clocks, electrical, routing, DRC, LVS,
+scan chains and the pass-through. Open: static IR drop. The north band's M5
+straps have no M7 connection where the M6 straps stop under the pass-through
+bus, so the band's current runs down M5 to the macro row (runs/signoff.rst).
+Hold at FF has only 0.1 ps of margin.
 
 ## Repository
 
@@ -76,9 +83,10 @@ The test command is `make ci` (what `.ci/run` calls).
 
 | command | result |
 |---|---|
-| `make ci` | model tests, case check, sign-off of lock, design, bench and goals, mutants, the flow through placement, the floorplan check, the own checks, early sign-off on the placed design and equivalence of the placed netlist |
+| `make ci` | model tests, case check, sign-off of lock, design, bench and goals, mutants, the flow through detailed routing, the floorplan check, early sign-off on the placed design, the routed-design gate, equivalence of the placed and final netlists, the clock report and the own checks |
 | `make bench` | every testbench run in Verilator |
 | `make synth`, `make place`, `make gds` | synthesis, layout through placement, layout through GDS |
 | `make checks`, `make check-clocks` | the own checks and the clock report on the newest layout |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
-| `make signoff` | the layout to GDS, the whole sign-off run, then the own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | the layout to GDS, the whole sign-off run, then the routed-design gate, clock report and own checks |
