@@ -10,3 +10,4 @@ route_w48_first,2026-12-20,49f671f,detailed route,0.022,0.000,0.010,0,16,,,macro
 route_w48,2026-12-20,49f671f,detailed route,0.043,0.000,0.007,0,0,14590.2,98147,0.96 um macro gap; extracted SS setup and FF hold; see Routing
 route_w48_shift_first,2026-12-20,e2ea86c,detailed route,0.040,0.000,0.002,0,0,,,management root delayed to the core tree; shift scenes repaired; scan_en slew 403 ps with its case lifted; see Shift mode
 route_w48_shift,2026-12-20,e2ea86c,detailed route,0.026,0.000,0.001,0,0,14892.7,101991,scan_en repaired with its case lifted (285.8 ps); 694 port buffers; shift hold +12.0 ps SS; see Shift mode
+ir_band_trial,2026-12-20,98599d0,detailed route,0.033,0.000,0.0064,0,22,,,M6 band straps joining M5 to M7: IR 1.76% VDD 1.90% VSS; 22 M5 min-area markers from floating vias, not in the flow yet; see Static IR drop in the north band
