@@ -129,3 +129,12 @@ port buffers of this change sit beside the west flop column.
 The fix belongs in the power grid: M5 to M7 connections in the band where the
 M6 tracks between the bus wires allow, or wider M5 straps there. It was not
 tried in this run.
+
+Clean checkout
+--------------
+
+``make signoff`` in a fresh clone at commit d7af5fa rebuilt the design from
+synthesis to GDS and ran the whole command (about 62 minutes with 12 jobs).
+It gave the same figures, with IR drop the only open item::
+
+    SIGNOFF OPEN grayling_mgt (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -27,8 +27,12 @@ was the first `runs/signoff.csv`, now committed):
 
     SIGNOFF FAIL grayling_mgt (not signed off): 27 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-IR drop is the one row in `signoff/pending`. Figures are from that run unless
-the last column says otherwise.
+IR drop is the one row in `signoff/pending`. `make signoff` from a clean
+checkout at `d7af5fa` then gave:
+
+    SIGNOFF OPEN grayling_mgt (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures are from these runs unless the last column says otherwise.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
