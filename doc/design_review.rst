@@ -1,16 +1,15 @@
 Grayling-MGT design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each of them looked for
-one kind of fault across the whole design: faults in ordinary operation, faults
-at limits, errors and mode changes, and faults in the budgets. They worked
-concrete cases through the plan step by step, recomputed its area, pin and
-timing budgets, and reported only faults that they could show with a failing
-case. The plan was then fixed. A second reading of the plan against the
-requirements, also without running anything, gave S1 to S4 (the command
-handshake across resets, credits across a core reset and dropped
-descriptors).
+Before any design work the plan was checked in independent readings that worked
+from the requirements and the plan alone. Each reading hunted one kind of fault
+across the whole design: faults in ordinary operation, faults at limits, errors
+and mode changes, and faults in the budgets. Nothing was run. Concrete cases
+were worked through the plan step by step, the area, pin and timing budgets
+were recomputed, and a fault was recorded only when a failing case showed it.
+The plan was then fixed. A second reading of the plan against the requirements,
+also without running anything, gave S1 to S4 (the command handshake across
+resets, credits across a core reset and dropped descriptors).
 
 The fixes below are part of *Grayling-MGT specification*. Serious findings lose
 or corrupt data, break order or hang the block. Minor ones cost rate or margin
