@@ -1,7 +1,7 @@
 First placement
 ===============
 
-We took the 48-walker netlist (72,567 cells, synthesis at commit 9f8d8ac)
+The 48-walker netlist (72,567 cells, synthesis at commit 9f8d8ac) was taken
 through the floorplan, the scan flop swap, the power grid, taps and timing
 driven global placement with placement repair, at 8 threads. Timing is at
 the SS corner with the functional constraints, 5% derates, 10% on the macros,

@@ -1,7 +1,7 @@
 Routing
 =======
 
-We took the clock tree stage through global routing with repair, fill,
+The clock tree stage was taken through global routing with repair, fill,
 detailed routing on M2 to M7 (the cells' pins on M1), extraction and the GDS
 merge. Two runs decided the floorplan change and the route settings. Both ran
 at 8 threads; a whole rebuild from the netlist takes about five minutes.
@@ -54,8 +54,8 @@ No gcell edge exceeds the layers' own tracks. The 3,967 edges are over the
 route closed them in 42 s with no violation. The tightest cell is still the
 intake under the ``desc_`` pins.
 
-After routing we extracted the layout with the platform's rules and timed both
-corners in one session (``reports/final.txt``)::
+After routing the layout was extracted with the platform's rules and both
+corners were timed in one session (``reports/final.txt``)::
 
     setup slow worst     42.7 ps  total       0.0 ps  failing ends 0
     hold  slow worst     14.9 ps  total       0.0 ps  failing ends 0

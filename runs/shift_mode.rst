@@ -36,8 +36,8 @@ and ``desc_valid`` showed a false miss of -270 ps.
 The six buffers brought the management tree from 122 to 282 ps at SS and to
 165 ps at FF, against 284 and 169 ps for the core tree before repair. After
 timing repair ``make check-clocks`` reads 268.3 ps for the core tree at SS
-and 281.8 ps for the management tree, 13.5 ps apart (5.2 ps at FF). We have
-not traced the 15 ps that the core tree lost in repair. Hold repair in the
+and 281.8 ps for the management tree, 13.5 ps apart (5.2 ps at FF). The
+15 ps that the core tree lost in repair has not been traced. Hold repair in the
 shift scenes covers the difference.
 
 Scan enable

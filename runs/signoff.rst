@@ -4,7 +4,7 @@ Sign-off on the routed layout
 First run
 ---------
 
-We started the first whole sign-off run on the routed layout of the routing
+The first whole sign-off run was started on the routed layout of the routing
 record (``final.def`` and ``final.gds``) with four jobs, at commit 49f671f.
 It stopped after 23 minutes without a verdict, 19 of its 100 drc windows
 done, so drc, routing, power, ir, clocks, gatesim, rtl and the constraint
@@ -53,7 +53,7 @@ Both are fixed in the same record.
 Second run
 ----------
 
-We ran the whole sign-off again on the layout of the shift mode record
+The whole sign-off was run again on the layout of the shift mode record
 (``route_w48_shift``), at commit e2ea86c with that record's flow changes not
 yet committed, with twelve jobs and ``--record``. The pending list held only
 the record row, since every other row was either fixed or had never been

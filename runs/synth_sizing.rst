@@ -1,8 +1,8 @@
 Synthesis sizing
 ================
 
-The walker count sets the size of Grayling-MGT. We synthesized the complete
-RTL at commit fdb104f at the planned ``WALKERS`` of 40, and in two trials at
+The walker count sets the size of Grayling-MGT. The complete RTL at commit
+fdb104f was synthesized at the planned ``WALKERS`` of 40, and in two trials at
 the ends of the legal range, to find the value that comes nearest the planned
 85,000 cells.
 
@@ -32,7 +32,7 @@ Choice
 From 40 to 48 walkers each walker adds about 1,370 cells, since the bank
 arbiters, the lanes and the deferred-free sets grow with the walker count as
 well. At that rate 85,000 cells would take about 57 walkers, which is outside
-the legal range. We therefore choose ``WALKERS`` = 48, the largest legal
+the legal range. ``WALKERS`` is therefore set to 48, the largest legal
 value. It gives 73,049 cells, 14% under the plan. The top's default must be
 changed to 48 and the netlist synthesized again, and the floorplan regions are
 sized from the 48 column below.
