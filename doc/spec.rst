@@ -54,9 +54,9 @@ wrapper (``clock_gate``, ``sync_2ff``, ``sram_256x64``, ``sram_256x32``).
 The walker count ``WALKERS`` sets the area. The plan set 40, and the design is
 correct for any value from 16 to 48. The first synthesis gave 62,117 cells at
 40 walkers and about 1,370 cells for each further walker, so the planned
-85,000 cells would need about 57. We build 48, the largest legal value, which
-gives 72,567 cells. At 48 walkers the walkers ask for about ten reads a cycle,
-and the sustained rate is bound by the four lanes.
+85,000 cells would need about 57. The design is built with 48, the largest
+legal value, which gives 72,567 cells. At 48 walkers the walkers ask for about
+ten reads a cycle, and the sustained rate is bound by the four lanes.
 
 
 Pipeline
@@ -120,7 +120,7 @@ request) is exactly five cycles. Consecutive copies of a lone packet leave its
 lane five cycles apart. The first copy is sampled eight edges after
 acceptance, one cycle inside the specification's limit of nine.
 
-We added the head return register because of review finding R16. In the
+The head return register was added because of review finding R16. In the
 first design the head word went from the macro through the select, the 26-bit
 correction and into one of 40 walker contexts in a single cycle, about 870 ps
 of the 888 ps period. With the register, the head stage ends at a single
@@ -324,9 +324,9 @@ enable high, and stays there while the chip enable is low. A write stores the
 whole word (there is no mask). A write cycle also returns the old word, which
 nothing uses. The wrapper holds the chip enable low while ``scan_en`` is high.
 
-Our own simulation models of both macros (``rtl/models``) write the word
-plainly, because the kit's model ORs the new word into the old one. The kit's
-timing view is typical only and is derated by 10% in sign-off.
+The project's simulation models of both macros (``rtl/models``) write the
+word plainly, because the kit's model ORs the new word into the old one. The
+kit's timing view is typical only and is derated by 10% in sign-off.
 Figures that rest on it are estimates.
 
 
@@ -561,7 +561,7 @@ return in the same cycle leave the counter unchanged.
 
 The initial-count register (7 bits, reset value 32) is shared by the four
 lanes. A reset value of 16 would hold one copy a cycle per lane only up to a
-credit round trip of 12 cycles (review R7). We use 32, which covers round
+credit round trip of 12 cycles (review R7). A value of 32 covers round
 trips up to 28 cycles. The SET_CREDITS command loads the initial-count register
 and all four counters.
 
@@ -840,7 +840,7 @@ In ASAP7 the horizontal M4 tracks have a 48 nm pitch and the M6 tracks a 64 nm
 pitch. A 32 um band holds 666 M4 tracks and 500 M6 tracks. On every second
 track that is 333 M4 and 250 M6 positions, 583 in all, for the 576 pins on
 each side, which leaves 7 spare. The smallest band that holds 576 pins this
-way is 31.6 um, and we use 32 um. The tracks between the bus wires
+way is 31.6 um, and the band is 32 um. The tracks between the bus wires
 stay free for the band's own logic and for the vias from the M5 and M7 straps
 down to the rows. The band therefore carries no M6 power straps.
 
@@ -1003,8 +1003,8 @@ the model.
      - Random traffic, commands and credit timing against the model.
 
 The same runs are repeated on the synthesised and final netlists. Coverage
-(lines and branches) and mutants are judged by the sign-off command. Scripts
-of our own simulate a scan shift through every chain and check, in a
+(lines and branches) and mutants are judged by the sign-off command. The
+project's own scripts simulate a scan shift through every chain and check, in a
 four-state simulation, that no control output is unknown after reset.
 
 The protocol between the splice engine and in-flight walks (write order,
