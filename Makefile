@@ -14,13 +14,17 @@ include tb/bench.mk
 include checks/checks.mk
 include murphi/model.mk
 
-.PHONY: all check signoff-quick mutants signoff ci clean
+.PHONY: all check signoff-quick goals mutants signoff ci clean
 
 all: place
 
 # SIGN-OFF
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out $(BUILD)/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+
+# The outline goals read the placement check's figures, so they wait for a layout.
+goals: $(LAYOUT_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals --out $(BUILD)/signoff/goals
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
@@ -34,7 +38,7 @@ signoff: gds
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = model-test cases-check signoff-quick mutants place check-floorplan early-placed \
-           equiv-placed final route-check equiv-final check-clocks checks
+           equiv-placed final route-check goals equiv-final check-clocks checks
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
