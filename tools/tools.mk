@@ -74,3 +74,16 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 .PHONY: early
 early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --early $(EARLY_INPUT)
+
+# RTL BENCH RUNS
+
+# $(call bench_sim,TOP,PARAMETERS,FILES,PLUSARGS) compiles and runs an RTL bench at once in four
+# states, with each NAME=VALUE of PARAMETERS given to the top. The exit code is 0 after a
+# BENCH FAIL as well, so the caller must judge the log.
+BENCH_SIM_THREADS := 1
+bench_sim = $(SIM) sim --top $(1) $(addprefix -G ,$(2)) --timescale 1ns/1ps \
+  --threads $(BENCH_SIM_THREADS) --build-threads $(BENCH_SIM_THREADS) $(3) $(4)
+
+# A run with one simulation thread still keeps a second thread busy, so two runs side by side
+# take four cores.
+BENCH_SIM_JOBS := 2
