@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/docs.mk
 include tb/bench.mk
 include tb/performance.mk
 include checks/checks.mk
