@@ -51,50 +51,7 @@ The die is 304.02 x 152.01 um and the core 295.38 x 147.69 um, long side
 east-west. If the block is mirrored about
 its north-south axis, ``pt_in`` and ``pt_out`` face the other way.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 32 8 12 38
-
-   * - edge
-     - ports
-     - pins
-     - clock
-     - budget (in / out)
-   * - north
-     - ``desc_valid``, ``desc_data``, ``desc_ready``
-     - 66
-     - ``clk``
-     - 355 ps / 355 ps
-   * - north
-     - ``reg_*``, beside ``mgmt_clk`` and ``mgmt_rst_n`` in the north-east
-     - 75
-     - ``mgmt_clk``
-     - 1.8 ns / 1.8 ns
-   * - north
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 33
-     - shift clock
-     - 3.0 ns in shift, 30% of the period otherwise
-   * - north
-     - ``clk`` and ``rst_n`` at the middle, ``mgmt_clk`` and ``mgmt_rst_n``
-     - 4
-     -
-     - resets bounded by 0.888 ns
-   * - south
-     - ``rep_valid``, ``rep_data``, ``rep_credit``, in the middle
-     - 296
-     - ``clk``
-     - 445 ps / 445 ps
-   * - west
-     - ``pt_in``, in the top 32 um, on every second M4 and M6 track
-     - 576
-     - ``clk``
-     - 400 ps in
-   * - east
-     - ``pt_out``, in the top 32 um, on every second M4 and M6 track
-     - 576
-     - ``clk``
-     - 400 ps out
+.. include:: integration_pins.rst
 
 Budgets count from the mean clock arrival at the block's port registers, with
 minimum delays of 0, inputs driven by ``BUFx4_ASAP7_75t_L`` and 10 fF on every
