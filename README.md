@@ -73,7 +73,7 @@ Hold at FF has only 0.1 ps of margin.
 | checks/ | the project's own checks: scan shift, four-state reset, pass-through, chains, SLVT share, utilization |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| doc/ | specification, interface, design review and integration notes |
+| doc/ | specification, interface, design review and integration notes, and the macro map and pin table generated from the layout |
 | runs/ | the run table (runs/runs.csv) and a record of each run that decided something |
 
 ## Building and testing
@@ -92,5 +92,6 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make synth`, `make place`, `make gds` | synthesis, layout through placement, layout through GDS |
 | `make checks`, `make check-clocks` | the own checks and the clock report on the newest layout |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
+| `make doc-tables`, `make update-doc-tables` | the macro map and the pin table of the integration notes from the final DEF, into build/doc and then into doc/ (`LAYOUT_COMMIT` names the commit that built the layout) |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the layout to GDS, the whole sign-off run, then the routed-design gate, clock report and own checks |
