@@ -11,6 +11,7 @@ include tools/checks.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/docs.mk
+include flow/records.mk
 include tb/bench.mk
 include tb/performance.mk
 include checks/checks.mk

@@ -138,3 +138,5 @@ synthesis to GDS and ran the whole command (about 62 minutes with 12 jobs).
 It gave the same figures, with IR drop the only open item::
 
     SIGNOFF OPEN grayling_mgt (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. include:: signoff_paths.rst

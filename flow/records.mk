@@ -1,0 +1,15 @@
+# RUN RECORDS
+# Fragments for runs/ from a layout and a whole sign-off run. The targets name no layout file as a
+# prerequisite, so they never start a layout stage. A missing input stops the script instead.
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
+RECORD_DIR    ?= runs
+RECORD_LAYOUT ?= the layout in $(LAYOUT_DIR) at commit $(shell git rev-parse --short HEAD)
+RECORD_RUN    ?= $(RECORD_LAYOUT) and its whole sign-off run
+
+.PHONY: records record-paths
+
+records: record-paths
+
+record-paths:
+	$(PYTHON) $(FLOW_DIR)/worst_paths.py --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
+	  --out $(RECORD_DIR)/signoff_paths.rst
