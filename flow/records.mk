@@ -5,11 +5,17 @@ SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
 RECORD_DIR    ?= runs
 RECORD_LAYOUT ?= the layout in $(LAYOUT_DIR) at commit $(shell git rev-parse --short HEAD)
 RECORD_RUN    ?= $(RECORD_LAYOUT) and its whole sign-off run
+HOLD_CENSUS   ?= $(RECORD_DIR)/hold_census.rst
 
-.PHONY: records record-paths
+.PHONY: records record-paths record-hold
 
-records: record-paths
+records: record-paths record-hold
 
 record-paths:
 	$(PYTHON) $(FLOW_DIR)/worst_paths.py --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
 	  --out $(RECORD_DIR)/signoff_paths.rst
+
+record-hold:
+	$(PYTHON) $(FLOW_DIR)/hold_census.py --netlist $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --lockup-cell $(SCAN_LOCKUP_CELL) --tap-cell $(TAP_CELL) \
+	  --fill-cells $(FILL_CELLS) --run "$(RECORD_LAYOUT)" --out $(HOLD_CENSUS)
