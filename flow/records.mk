@@ -7,9 +7,9 @@ RECORD_LAYOUT ?= the layout in $(LAYOUT_DIR) at commit $(shell git rev-parse --s
 RECORD_RUN    ?= $(RECORD_LAYOUT) and its whole sign-off run
 HOLD_CENSUS   ?= $(RECORD_DIR)/hold_census.rst
 
-.PHONY: records record-paths record-hold
+.PHONY: records record-paths record-hold record-timing
 
-records: record-paths record-hold
+records: record-paths record-hold record-timing
 
 record-paths:
 	$(PYTHON) $(FLOW_DIR)/worst_paths.py --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
@@ -19,3 +19,7 @@ record-hold:
 	$(PYTHON) $(FLOW_DIR)/hold_census.py --netlist $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/final.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --lockup-cell $(SCAN_LOCKUP_CELL) --tap-cell $(TAP_CELL) \
 	  --fill-cells $(FILL_CELLS) --run "$(RECORD_LAYOUT)" --out $(HOLD_CENSUS)
+
+record-timing:
+	$(PYTHON) $(FLOW_DIR)/timing_compare.py --layout $(LAYOUT_DIR) --signoff $(SIGNOFF_OUT) \
+	  --run "$(RECORD_RUN)" --out $(RECORD_DIR)/signoff_timing.rst

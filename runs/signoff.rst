@@ -140,3 +140,4 @@ It gave the same figures, with IR drop the only open item::
     SIGNOFF OPEN grayling_mgt (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. include:: signoff_paths.rst
+.. include:: signoff_timing.rst
