@@ -67,6 +67,9 @@ export SCAN_TIE_CELL    = TIELOx1_ASAP7_75t_L
 export RAIL_WIDTH       = 0.018
 export M5_STRAP         = 0.12 5.4 0.3
 export M6_STRAP         = 0.288 5.4 0.513
+# The band's M6 straps lie on the free tracks between the bus wires, at y = 0.08 + 0.128k from
+# the die's origin; the offset counts from the core's, 2.16 um up.
+export M6_BAND_STRAP    = 0.032 2.56 116.832
 export M7_STRAP         = 0.544 10.8 2.0
 export M8_STRAP         = 1.6 10.8 3.0
 export M9_STRAP         = 1.6 10.8 3.0

@@ -16,7 +16,6 @@ lassign $::env(M5_STRAP) width pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset $offset -spacing 0.072
 
 # The pass-through runs on every second M6 track of the north band, so M6 straps stop below it.
-# The band's M5 straps reach the M6 straps under the band, and the M7 straps above cross it.
 lassign $::env(M6_STRAP) width pitch offset
 lassign $plan_core core_x0 core_y0 core_x1 core_y1
 lassign [lindex $plan_region(north_band) 0] band_x0 band_y0
@@ -24,6 +23,12 @@ set spacing 0.096
 set straps [expr {int(floor(($band_y0 - $core_y0 - $offset - 2 * $width - $spacing) / $pitch)) + 1}]
 add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset -spacing $spacing \
   -number_of_straps $straps
+
+# BAND STRAPS
+# One track wide, on the tracks between the bus wires, they join the band's M5 straps to M7.
+lassign $::env(M6_BAND_STRAP) width pitch offset
+set straps [expr {int(floor(($core_y1 - $core_y0 - $offset - $pitch / 2 - $width) / $pitch)) + 1}]
+add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset -number_of_straps $straps
 
 lassign $::env(M7_STRAP) width pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $offset -spacing 0.5
@@ -47,6 +52,36 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# BAND VIAS
+# pdngen has no via between the 0.12 um M5 straps and the one-track M6 straps: two VIA56 a crossing
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set via [[ord::get_db_tech] findVia VIA56]
+set half_pitch [expr {round(0.029 * $dbu)}]
+foreach net {VDD VSS} {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set m5 {}
+  set ys {}
+  foreach box [$swire getWires] {
+    if {[$box isVia]} continue
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M5" && [$box getDY] > [$box getDX]} {
+      lappend m5 [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    } elseif {$layer eq "M6" && [$box getDY] == round([lindex $::env(M6_BAND_STRAP) 0] * $dbu)} {
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  # Some M5 pieces over the head macros end inside the band
+  foreach strap $m5 {
+    lassign $strap x y0 y1
+    foreach y $ys {
+      if {$y - $half_pitch < $y0 || $y + $half_pitch > $y1} continue
+      odb::dbSBox_create $swire $via [expr {$x - $half_pitch}] $y STRIPE
+      odb::dbSBox_create $swire $via [expr {$x + $half_pitch}] $y STRIPE
+    }
+  }
+}
 
 # CHECK
 check_power_grid -net VDD
