@@ -7,7 +7,7 @@ CHECKS_DIR          := $(BUILD)/checks
 CHECK_NETLIST       ?= $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/*.v) 2>/dev/null))
 CHECK_DEF           ?= $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/*.def) 2>/dev/null))
 CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
-CHECK_SCAN_TABLE    ?= $(LAYOUT_DIR)/scan_chains.tsv
+CHECK_SCAN_TABLE    ?= $(LAYOUT_DIR)/scan_chains_cts.tsv
 
 # Each netlist gets its own folder, named after the file
 CHECK_RUN_DIR = $(CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))

@@ -114,6 +114,16 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 10
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Scan order: a leaf clocked later than the last flop by more than the allowance (ps) counts as
+# this many um farther for each ps beyond it.
+export SCAN_ORDER_PENALTY   = 4
+export SCAN_ORDER_ALLOWANCE = 5
+
+# ECO
+# The routed layout keeps this much hold slack (ps) at every corner, as a flat timing of the whole
+# chip reads hold inside a block 4 to 6 ps worse than the block alone.
+export ECO_HOLD_MARGIN  = 7
 
 # CLOCK REPORT
 # Sign-off's rule for ASAP7: port registers within 5% of the period or 30 ps of the mean arrival,

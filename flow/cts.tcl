@@ -187,6 +187,13 @@ read_sdc -mode func $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/load_shift.tcl
 estimate_parasitics -placement
 
+# SCAN ORDER
+# Placement stitched the chains by location, before any clock gate had a tree, so most links ran
+# between leaves that are clocked tens of picoseconds apart and needed hold buffers. Each chain
+# is now ordered leaf by leaf, early leaves after late ones where the strip allows.
+source $::env(FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+
 # Repair may move cells to shorten late paths. Registers, clock gates and tree buffers are locked
 # meanwhile, because a flop moved 60 um from its leaf broke the clock slew limit.
 set held {}
@@ -206,7 +213,11 @@ foreach inst [$block getInsts] {
   }
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The kit's delay cells are barred with the other weak cells, but one of them gives a macro
+# input the 50 ps of hold that would take several buffers, so hold repair may use them.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -1,4 +1,4 @@
-read_db $::env(LAYOUT_DIR)/7_route.odb
+read_db $::env(LAYOUT_DIR)/8_eco.odb
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
@@ -108,12 +108,16 @@ write_def $::env(LAYOUT_DIR)/final.def
 write_verilog -remove_cells "$::env(TAP_CELL) FILLER* DECAP*" $::env(LAYOUT_DIR)/final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Each scene reads the parasitics of its own corner. The kit has one set of extraction rules,
+# so the file is the same for all.
+source $::env(FLOW_DIR)/extraction.tcl
 write_spef $::env(LAYOUT_DIR)/final.spef
 set scenes {func slow SS func fast FF shift shift_slow SS shift shift_fast FF}
 foreach {mode scene corner} $scenes {
   read_spef -corner $scene $::env(LAYOUT_DIR)/final.spef
 }
+set slack_table [open $::env(LAYOUT_DIR)/reports/final_slack.tsv w]
+puts $slack_table [join {mode corner check worst_ps total_ps failing_ends} "\t"]
 foreach {mode scene corner} $scenes {
   foreach {side word} {max setup min hold} {
     set ends [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -slack_max 0 \
@@ -127,8 +131,11 @@ foreach {mode scene corner} $scenes {
       [get_property $worst slack] $total [llength $ends]]
     puts $report $line
     puts $checks "slack $line"
+    puts $slack_table [join [list $mode $corner $word [format %.1f [get_property $worst slack]] \
+      [format %.1f $total] [llength $ends]] "\t"]
   }
 }
+close $slack_table
 
 # The timer also lists input ports that nothing reads, and register inputs that only a
 # set_max_delay bound reaches, such as the reset synchronisers; those two kinds are counted apart.

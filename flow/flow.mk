@@ -12,7 +12,7 @@ PNR_STAGE = $(PNR) -threads $(PNR_THREADS) -no_init -exit
 # TARGETS
 .PHONY: floorplan scan-swap power-grid taps place place-reports place-picture \
         check-floorplan early-placed equiv-placed layout-stamps cts check-clocks global-route \
-        detailed-route final gds route-check equiv-final
+        detailed-route eco final gds route-check equiv-final
 
 floorplan:     $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap:     $(LAYOUT_DIR)/2_scan.odb
@@ -24,6 +24,7 @@ place-picture: $(LAYOUT_DIR)/placed.png
 cts:           $(LAYOUT_DIR)/5_cts.odb
 global-route:  $(LAYOUT_DIR)/6_global_route.odb
 detailed-route: $(LAYOUT_DIR)/7_route.odb
+eco:           $(LAYOUT_DIR)/8_eco.odb
 final:         $(LAYOUT_DIR)/final.odb
 gds:           $(LAYOUT_DIR)/final.gds
 
@@ -62,10 +63,12 @@ CORNER_VARS      = CORNERS SLOW_LIBS FAST_LIBS DONT_USE_CELLS M8_RESISTANCE M9_R
                    CLOCK_LAYERS PNR_THREADS
 CTS_VARS         = $(CORNER_VARS) CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SLEW \
                    CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN \
-                   HOLD_MARGIN
-GLOBAL_ROUTE_VARS = $(CORNER_VARS) SCAN_ENABLE ROUTE_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+                   HOLD_MARGIN HOLD_DELAY_CELLS SCAN_CHAINS SCAN_ORDER_PENALTY SCAN_ORDER_ALLOWANCE
+GLOBAL_ROUTE_VARS = $(CORNER_VARS) SCAN_ENABLE ROUTE_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN \
+                    HOLD_DELAY_CELLS FILL_CELLS
 DETAILED_ROUTE_VARS = $(CORNER_VARS)
-FINAL_VARS       = $(CORNER_VARS) TAP_CELL
+ECO_VARS         = $(CORNER_VARS) PLATFORM_DIR HOLD_DELAY_CELLS ECO_HOLD_MARGIN FILL_CELLS
+FINAL_VARS       = $(CORNER_VARS) TAP_CELL PLATFORM_DIR
 GDS_VARS         = TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KLAYOUT_TECH GDS_ALLOW_EMPTY
 REPORT_VARS      = REPORT_PATHS HEAD_MACROS ENTRY_MACROS BANK_RETURN WALKER_ENTRY
 
@@ -83,15 +86,18 @@ $(LAYOUT_DIR)/placed.stamp: $(LAYOUT_DIR)/4_taps.stamp layout-stamps
 	  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_chains.py,$(PLACE_VARS))
 $(LAYOUT_DIR)/5_cts.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl \
-	  $(FLOW_DIR)/load_shift.tcl,$(CTS_VARS))
+	  $(FLOW_DIR)/load_shift.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py,$(CTS_VARS))
 $(LAYOUT_DIR)/6_global_route.stamp: $(LAYOUT_DIR)/5_cts.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl \
 	  $(FLOW_DIR)/load_shift.tcl,$(GLOBAL_ROUTE_VARS))
 $(LAYOUT_DIR)/7_route.stamp: $(LAYOUT_DIR)/6_global_route.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/load_corners.tcl,$(DETAILED_ROUTE_VARS))
-$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/7_route.stamp layout-stamps
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/load_corners.tcl \
-	  $(FLOW_DIR)/load_shift.tcl,$(FINAL_VARS))
+$(LAYOUT_DIR)/8_eco.stamp: $(LAYOUT_DIR)/7_route.stamp layout-stamps
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extraction.tcl \
+	  $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/load_shift.tcl,$(ECO_VARS))
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_eco.stamp layout-stamps
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extraction.tcl \
+	  $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/load_shift.tcl,$(FINAL_VARS))
 $(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.stamp layout-stamps
 	$(call stamp,$< $(FLOW_DIR)/gds_merge.py,$(GDS_VARS))
 $(LAYOUT_DIR)/reports.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
@@ -126,7 +132,10 @@ $(LAYOUT_DIR)/6_global_route.odb: $(LAYOUT_DIR)/6_global_route.stamp | $(LAYOUT_
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.stamp | $(LAYOUT_DIR)/6_global_route.odb
 	$(call run_stage,detailed_route)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp | $(LAYOUT_DIR)/7_route.odb
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.stamp | $(LAYOUT_DIR)/7_route.odb
+	$(call run_stage,eco)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp | $(LAYOUT_DIR)/8_eco.odb
 	$(call run_stage,final)
 
 # The cells' layouts are read where the kit keeps them; the merged file is written under build/.

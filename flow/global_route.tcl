@@ -43,7 +43,9 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 set_mode func
 # Setup and hold are repaired in one call: a setup repair on its own was taken back here because
 # it cost hold slack, and left 27 ends failing by up to 22 ps.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/reports/congestion_repaired.rpt
 foreach inst $held {
