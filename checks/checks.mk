@@ -3,9 +3,11 @@ LAYOUT_DIR          ?= build/layout
 PYTHON              ?= python3
 CHECKS_DIR          := $(BUILD)/checks
 
-# The newest layout netlist and DEF, unless given
-CHECK_NETLIST       ?= $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/*.v) 2>/dev/null))
-CHECK_DEF           ?= $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/*.def) 2>/dev/null))
+# The newest layout netlist and DEF, unless given. ls without a file would list the work tree,
+# so an empty layout folder must give an empty name.
+newest_file          = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
+CHECK_NETLIST       ?= $(call newest_file,$(LAYOUT_DIR)/*.v)
+CHECK_DEF           ?= $(call newest_file,$(LAYOUT_DIR)/*.def)
 CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
 CHECK_SCAN_TABLE    ?= $(LAYOUT_DIR)/scan_chains_cts.tsv
 
