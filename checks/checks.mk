@@ -23,6 +23,8 @@ SLVT_MAX_PCT          := 32
 UTILISATION_PCT       := 57
 UTILISATION_TOLERANCE := 0.5
 RESET_TOGETHER_CYCLES := 8
+CLOCK_PORTS           := clk mgmt_clk
+UNGATED_LIST          := checks/ungated.txt
 
 # KIT VIEWS
 CHECKS_KIT     := $(FLOW_HOME)/platforms/asap7
@@ -54,13 +56,16 @@ endef
 
 # TARGETS
 .PHONY: checks check-scan-shift check-reset-x check-pass-through check-chains check-slvt \
-        check-utilisation
+        check-utilisation check-clock-gating check-clock-gating-bad
 
 CHECK_RUNS = check-reset-x,CHECK_NETLIST=$(SYNTH_NETLIST) \
              check-reset-x,CHECK_NETLIST=$(CHECK_NETLIST) \
              check-scan-shift,CHECK_NETLIST=$(CHECK_NETLIST) \
              check-pass-through,CHECK_NETLIST=$(CHECK_NETLIST) \
              check-chains,CHECK_NETLIST=$(CHECK_NETLIST) \
+             check-clock-gating,CHECK_NETLIST=$(SYNTH_NETLIST) \
+             check-clock-gating,CHECK_NETLIST=$(CHECK_NETLIST) \
+             check-clock-gating-bad,CHECK_NETLIST=$(CHECK_NETLIST) \
              check-slvt,CHECK_DEF=$(CHECK_DEF) \
              check-utilisation,CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF)
 
@@ -71,7 +76,7 @@ checks:
 	for run in $(CHECK_RUNS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$(echo $$run | tr ',' ' '); then result=pass; else result=FAIL; status=1; fi; \
-	  printf '%-19s %-5s %4d s  %s\n' $${run%%,*} $$result $$(( $$(date +%s) - start )) \
+	  printf '%-22s %-5s %4d s  %s\n' $${run%%,*} $$result $$(( $$(date +%s) - start )) \
 	    "$$(echo $$run | cut -s -d, -f2- | sed 's/^[A-Z_]*=//')" >> $(CHECKS_DIR)/summary.txt; \
 	done; \
 	echo "checks at $$(git rev-parse --short HEAD 2>/dev/null):"; cat $(CHECKS_DIR)/summary.txt; \
@@ -122,3 +127,40 @@ check-utilisation:
 	$(call check_need,$(CHECK_FLOORPLAN_DEF),$@)
 	$(PYTHON) checks/structure.py utilisation --def $(CHECK_FLOORPLAN_DEF) --lef $(CHECKS_LEF) \
 	  --target-pct $(UTILISATION_PCT) --tolerance-pct $(UTILISATION_TOLERANCE)
+
+# CLOCK GATING
+CLOCK_GATING = $(PYTHON) checks/clock_gating.py --lef $(CHECKS_LEF) --clocks $(CLOCK_PORTS) \
+  --exclude-unit u_pass_through
+
+check-clock-gating:
+	$(call check_need,$(CHECK_NETLIST),$@)
+	mkdir -p $(CHECK_RUN_DIR)
+	$(CLOCK_GATING) --netlist $(CHECK_NETLIST) --list $(UNGATED_LIST) --out $(CHECK_RUN_DIR)/ungated.tsv
+
+# Three bad inputs, each of which must fail for its own reason: a walker entry flop clocked
+# straight from clk, the reset synchronisers left off the list, and a list line matching nothing.
+GATING_BAD_DIR = $(CHECK_RUN_DIR)/clock_gating_bad
+GATING_BAD_FLOP = u_walker_pool.g_walker[0].u_walker.entry[0]
+
+check-clock-gating-bad:
+	$(call check_need,$(CHECK_NETLIST),$@)
+	rm -rf $(GATING_BAD_DIR)
+	mkdir -p $(GATING_BAD_DIR)
+	perl -0pe 's/(\\\Q$(GATING_BAD_FLOP)\E\$$\S*\s*\([^;]*?\.CLK\()[^)]*/$${1}clk /' \
+	  $(CHECK_NETLIST) > $(GATING_BAD_DIR)/rewired.v
+	! cmp -s $(CHECK_NETLIST) $(GATING_BAD_DIR)/rewired.v
+	grep -v '^u_{core,mgmt}_reset' $(UNGATED_LIST) > $(GATING_BAD_DIR)/no_reset.txt
+	! cmp -s $(UNGATED_LIST) $(GATING_BAD_DIR)/no_reset.txt
+	{ cat $(UNGATED_LIST); echo 'u_intake.no_such_register  A line that matches nothing.'; } \
+	  > $(GATING_BAD_DIR)/extra.txt
+	! $(CLOCK_GATING) --netlist $(GATING_BAD_DIR)/rewired.v --list $(UNGATED_LIST) \
+	  > $(GATING_BAD_DIR)/rewired.log 2>&1
+	! $(CLOCK_GATING) --netlist $(CHECK_NETLIST) --list $(GATING_BAD_DIR)/no_reset.txt \
+	  > $(GATING_BAD_DIR)/no_reset.log 2>&1
+	! $(CLOCK_GATING) --netlist $(CHECK_NETLIST) --list $(GATING_BAD_DIR)/extra.txt \
+	  > $(GATING_BAD_DIR)/extra.log 2>&1
+	grep -F 'ungated register $(GATING_BAD_FLOP)$$' $(GATING_BAD_DIR)/rewired.log
+	grep -F 'ungated register u_core_reset.u_sync.meta' $(GATING_BAD_DIR)/no_reset.log
+	grep -F 'u_intake.no_such_register matches no ungated register' $(GATING_BAD_DIR)/extra.log
+	test $$(grep -lx 'clock-gating: FAIL' $(GATING_BAD_DIR)/*.log | wc -l) -eq 3
+	@echo "$@: PASS, all three bad inputs failed on $(CHECK_NETLIST)"
