@@ -135,3 +135,117 @@ Not covered
   can read unknown where the silicon would not. No such case was seen.
 * The reset run covers the power-up reset alone. Each domain's reset on its
   own is exercised by the testbench's reset runs.
+
+
+Clock gating
+------------
+
+The requirements ask for clock gating throughout. ``check-clock-gating``
+traces the clock pin of every flop back through buffers and inverters to the
+nearest clock gate (its ``GCLK``) or to a clock port, and follows each gate's
+own clock on to ``clk`` or ``mgmt_clk``. Any other cell on a clock path, a
+clock net with no driver or several, a loop, a root at another input or a part
+of the netlist that the parser cannot read fails the run. The 24 SRAM macros
+and the lockup latch are traced in the same way but not counted as registers.
+
+Every ungated register must be named by a line of ``checks/ungated.txt``,
+which holds an RTL register pattern and its reason (``*`` is any text,
+``{a,b}`` either word, and the synthesis suffix such as ``$_SDFF_PP0_`` is
+removed before matching). A line that matches no ungated register also fails,
+so the list cannot keep a group that has since been gated. The reasons were
+read from the RTL. ``make checks`` runs the check on the synthesized and the
+newest layout netlists, and the full list of ungated registers with their
+patterns is written to ``ungated.tsv`` in the run's folder under
+``build/checks``.
+
+The figures below are from the routed netlist ``final.v`` and the synthesized
+netlist of the layout made by the flow of commit d7af5fa, checked at commit
+0f3207e with the following command, in which the newest netlist of the layout
+folder is ``final.v``:
+
+    make checks LAYOUT_DIR=<layout> SYNTH_NETLIST=<synthesis>/grayling_mgt.v
+
+Both netlists gave the same counts, and the check took 11 s on ``final.v``.
+Every other own check passed in the same run.
+
+===================  ==========================================================  =========  ======  =====
+unit                 instances                                                   registers  gated   share
+===================  ==========================================================  =========  ======  =====
+intake               ``u_intake``                                                843        686     81.4%
+head table           ``u_head_table``                                            41         28      68.3%
+walker pool          ``u_walker_pool`` (48 walkers)                              10,093     8,784   87.0%
+bank arbiters        ``g_bank[*].u_bank_arbiter``                                1,032      624     60.5%
+entry banks          ``g_bank[*].u_entry_bank``                                  608        576     94.7%
+replication lanes    ``g_lane[*].u_lane_output``                                 424        340     80.2%
+splice engine        ``u_splice_engine``                                         1,343      1,122   83.5%
+register port        ``u_reg_port``                                              497        420     84.5%
+stat counters        ``u_stat_counters``                                         504        384     76.2%
+event counts         ``u_copies_count``, ``u_entry_corrected_count``,            11         0       0.0%
+                     ``u_entry_uncorrectable_count``
+reset synchronisers  ``u_core_reset``, ``u_mgmt_reset``                          4          0       0.0%
+pass-through         ``u_pass_through``                                          1,728      0       0.0%
+all                                                                              17,128     12,964  75.7%
+===================  ==========================================================  =========  ======  =====
+
+In all, 75.69% of the registers are behind a clock gate, and 84.18% (12,964 of
+15,400) without the pass-through. The macros are clocked from ``clk`` with no
+gate, because their chip enables already hold them idle. The lockup latch
+(``scan_lockup_15``) is clocked from ``u_reg_port.u_hold_gate``, which
+``scan_en`` holds open in shift mode.
+
+The 4,164 ungated registers fall into these groups of the list:
+
+==========================  =========  ================================================================
+group                       registers  reason
+==========================  =========  ================================================================
+pass-through                1,728      The bus has no valid bit of the block's own, so the three
+                                       stages load at every edge by design.
+synchronisers               17         Reset and clock-crossing synchronisers, the two extra stages on
+                                       the acknowledge toggle and the walkers' copy of the core reset
+                                       sample at every edge.
+valid bits and strobes      384        Valid bits, one-cycle strobes, event counts and increments are
+                                       loaded at every edge so that they clear after one cycle. Most
+                                       of them are the enables of the gates on their data.
+control state               1,003      Walker control bits (768), walker allocation and directory
+                                       bits (150), and the state machines of the register port and
+                                       the splice engine. They change at nearly every edge or hold a
+                                       few bits under each enable.
+late enables                884        The round-robin pointers (420), the walkers' last port (432)
+                                       and the lane credit counts (32) use plain enables, because
+                                       the requests, the lane grant and the load arrive too late for
+                                       a clock gate.
+not gated in the RTL        148        The register port's input registers (42) and the splice
+                                       engine's walk pointers, counts and free list write registers
+                                       (106). Nothing in the RTL needs them ungated.
+==========================  =========  ================================================================
+
+The check was seen to fail by ``make check-clock-gating-bad``, which runs it on
+three altered inputs and passes only when each fails with its own message. It
+is part of ``make checks`` and passed on ``final.v`` and on the synthesized
+netlist.
+
+=========================================  =========================================================
+input                                      what it reported
+=========================================  =========================================================
+``CLK`` of walker 0's ``entry[0]`` flop    ungated register ``u_walker_pool.g_walker[0].u_walker.``
+rewired to ``clk``                         ``entry[0]$_DFF_P_`` (clk) is not in the list, 12,963 gated
+list without the reset synchroniser line   ungated register ``u_core_reset.u_sync.meta`` and three
+                                           more are not in the list
+list with an added line                    the line matches no ungated register
+=========================================  =========================================================
+
+Copies of ``final.v`` cut short, with a clock pin moved to an AND gate's
+output, with a buffer feeding its own input as a clock, and with a broken
+instance also failed, as did a list line without a reason and a missing list.
+
+Not covered by this check:
+
+* The share counts registers and not clock power. How often each gate is
+  open at the workload is not measured.
+* The 148 registers in the last group fall short of the specification's rule
+  (in Clock gating) that each group of registers with a common load enable is
+  clocked through a gate. The RTL is frozen, so they stay in the list.
+* A pattern names registers by their RTL names, so a register that loses its
+  gate under a name already listed passes unnoticed.
+* The gates' test enable is not traced to ``scan_en``. The shift run of
+  ``check-scan-shift`` would fail on a gate that stays closed in shift mode.

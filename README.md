@@ -49,6 +49,7 @@ Figures are from these runs unless the last column says otherwise.
 | starting utilization, 2:1 outline | 57% | 57.01%; core 295.38 x 147.69 um, die 304.02 x 152.01 um | own checks |
 | scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops, flushed in simulation | own checks |
 | pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks |
+| clock gating throughout | every ungated register listed with its reason | 75.7% of registers behind a gate, 84.2% without the pass-through, 148 ungated without a design reason | own checks, layout of d7af5fa (runs/own_checks.rst) |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | whole sign-off |
 | line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | whole sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | whole sign-off (runs/mutants.rst) |
@@ -70,7 +71,7 @@ Hold at FF has only 0.1 ps of margin.
 | murphi/ | Murphi models of the splice protocol and the walker pipeline |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts with their settings |
-| checks/ | the project's own checks: scan shift, four-state reset, pass-through, chains, SLVT share, utilization |
+| checks/ | the project's own checks: scan shift, four-state reset, pass-through, chains, SLVT share, utilization, clock gating |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, design review and integration notes, and the macro map and pin table generated from the layout |
