@@ -32,8 +32,9 @@ goals: $(LAYOUT_DIR)/final.odb
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
-# The whole run, then the project's own checks on the final layout
-signoff: gds
+# The whole run, then the project's own checks on the final layout. The run compares the committed
+# views with those just built.
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 || status=1; \
 	$(MAKE) route-check check-clocks checks || status=1; \

@@ -135,8 +135,19 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.stamp | $(LAYOUT_DIR)/6_global_
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.stamp | $(LAYOUT_DIR)/7_route.odb
 	$(call run_stage,eco)
 
+# The hand-off views name the layout by the last commit that changed one of its sources, so a
+# later commit of views or records alone leaves their headers as they are.
+LAYOUT_SOURCES = design.json rtl constraints tools/synth.tcl flow/config.mk flow/flow.mk \
+                 flow/floorplan_plan.py flow/floorplan.tcl flow/load_design.tcl flow/scan_swap.tcl \
+                 flow/power_grid.tcl flow/taps.tcl flow/place.tcl flow/load_timing.tcl \
+                 flow/scan_stitch.tcl flow/scan_chains.py flow/cts.tcl flow/load_corners.tcl \
+                 flow/load_shift.tcl flow/scan_reorder.tcl flow/scan_reorder.py flow/global_route.tcl \
+                 flow/detailed_route.tcl flow/eco.tcl flow/extraction.tcl flow/final.tcl flow/gds_merge.py
+
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp | $(LAYOUT_DIR)/8_eco.odb
 	$(call run_stage,final)
+	echo "$$(git log -1 --format=%h -- $(LAYOUT_SOURCES))$$(git status --porcelain -- $(LAYOUT_SOURCES) | grep -q . && echo -dirty)" \
+	  > $(LAYOUT_DIR)/final.commit
 
 # The cells' layouts are read where the kit keeps them; the merged file is written under build/.
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp | $(LAYOUT_DIR)/final.odb

@@ -1,22 +1,67 @@
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and the SDC of both modes are copied from the final stage; LEF and one
-# Liberty model for each corner are written from the routed database.
+# The LEF abstract and one Liberty model for each corner are written from the routed database, a
+# session each. GDS, DEF, netlist, SPEF and the SDC of both modes are copied from the final stage,
+# and the manifest gives their sizes and hashes. views/ holds the committed LEF, Liberty and manifest.
 export VIEWS_DIR = $(LAYOUT_DIR)/views
-export VIEW_SDC  = $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc
+VIEWS_WORK       = $(VIEWS_DIR)/work
+export VIEW_SDC  = $(VIEWS_WORK)/$(DESIGN_NAME)_views.sdc
 VIEW_CORNERS     = slow typical fast
+VIEWS_SAVED      = views
 
-.PHONY: views
-views: $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_,$(addsuffix .lib,$(VIEW_CORNERS))) $(LAYOUT_DIR)/final.gds
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/
-	cp constraints/$(DESIGN_NAME)_func.sdc constraints/$(DESIGN_NAME)_shift.sdc $(VIEWS_DIR)/
-	test -s $(VIEWS_DIR)/$(DESIGN_NAME).lef
+# The final stage records its commit. A layout copied from another build has no record, so its
+# commit is given on the command line, together with LAYOUT_AS_IS=1, which takes the layout as it
+# is instead of checking its stages.
+LAYOUT_COMMIT ?= $(shell cat $(LAYOUT_DIR)/final.commit 2>/dev/null)
+VIEW_LAYOUT    = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.odb)
+VIEW_GDS       = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.gds)
+VIEW_HEADER    = Written by make views (flow/views.tcl, flow/views.py)
+
+VIEW_MODELS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_,$(addsuffix .lib,$(VIEW_CORNERS)))
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .v .spef _func.sdc _shift.sdc)
+
+.PHONY: views views-save
+
+views: $(VIEW_MODELS) $(VIEWS_DIR)/manifest.tsv
 	ls -l $(VIEWS_DIR)
 
-$(VIEW_SDC): $(SDC_FUNC) $(LAYOUT_DIR)/final.odb
+# COPIES
+$(VIEW_COPIES) &: $(VIEW_LAYOUT) $(VIEW_GDS) $(SDC_FUNC) $(SDC_SHIFT)
 	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN_NAME).def
+	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	cp $(SDC_FUNC) $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
+
+$(VIEWS_DIR)/manifest.tsv: $(VIEW_COPIES) flow/views.py
+	$(PYTHON) flow/views.py manifest --out $@ --commit '$(LAYOUT_COMMIT)' --text '$(VIEW_HEADER)' $(VIEW_COPIES)
+
+# MODELS
+.SECONDARY: $(VIEWS_WORK)/$(DESIGN_NAME).lef $(addprefix $(VIEWS_WORK)/$(DESIGN_NAME)_,$(addsuffix .lib,$(VIEW_CORNERS)))
+
+$(VIEW_SDC): $(SDC_FUNC) $(VIEW_LAYOUT)
+	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(FLOW_DIR)/views.tcl $(LAYOUT_DIR)/final.odb
-	VIEW_CORNER=$* $(PNR_STAGE) -log $(LOGS)/views_$*.log $(FLOW_DIR)/views.tcl \
+$(VIEWS_WORK)/$(DESIGN_NAME).lef: $(FLOW_DIR)/views_abstract.tcl $(VIEW_LAYOUT)
+	mkdir -p $(VIEWS_WORK) $(LOGS)
+	VIEW_OUT=$@ $(PNR_STAGE) -log $(LOGS)/views_abstract.log $(FLOW_DIR)/views_abstract.tcl \
+	  > $(LOGS)/views_abstract.out 2>&1 || { tail -n 30 $(LOGS)/views_abstract.out; exit 1; }
+	test -s $@
+
+$(VIEWS_WORK)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(FLOW_DIR)/views.tcl $(VIEW_LAYOUT)
+	mkdir -p $(LOGS)
+	VIEW_CORNER=$* VIEW_OUT=$@ $(PNR_STAGE) -log $(LOGS)/views_$*.log $(FLOW_DIR)/views.tcl \
 	  > $(LOGS)/views_$*.out 2>&1 || { tail -n 30 $(LOGS)/views_$*.out; exit 1; }
 	test -s $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_WORK)/$(DESIGN_NAME).lef flow/views.py
+	$(PYTHON) flow/views.py header --view $< --out $@ --commit '$(LAYOUT_COMMIT)' --text '$(VIEW_HEADER)'
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_WORK)/$(DESIGN_NAME)_%.lib flow/views.py
+	$(PYTHON) flow/views.py header --view $< --out $@ --commit '$(LAYOUT_COMMIT)' --text '$(VIEW_HEADER)'
+
+# COMMITTED COPIES
+views-save: views
+	cp $(VIEW_MODELS) $(VIEWS_DIR)/manifest.tsv $(VIEWS_SAVED)/

@@ -13,10 +13,4 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef -corner $corner $::env(LAYOUT_DIR)/final.spef
 
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-
-# ABSTRACT
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
-}
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_OUT)
