@@ -164,3 +164,86 @@ check-clock-gating-bad:
 	grep -F 'u_intake.no_such_register matches no ungated register' $(GATING_BAD_DIR)/extra.log
 	test $$(grep -lx 'clock-gating: FAIL' $(GATING_BAD_DIR)/*.log | wc -l) -eq 3
 	@echo "$@: PASS, all three bad inputs failed on $(CHECK_NETLIST)"
+
+# HAND-OFF VIEWS
+# The abstract against the DEF, and port slack through each Liberty model against the netlist with
+# its parasitics, at SS and FF, one session a side and corner.
+CHECK_VIEWS         ?= $(CHECKS_DIR)/views
+CHECK_VIEW_LEF      ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
+CHECK_VIEW_DEF      ?= $(VIEWS_DIR)/$(DESIGN_NAME).def
+CHECK_VIEW_MODELS   ?= $(VIEWS_DIR)
+VIEW_TIMING_CORNERS := slow fast
+VIEW_WRAPPER_TOP    := $(DESIGN_NAME)_wrapper
+# Model and netlist agree within 5 ps or 2% of the port clock's period, whichever is more
+VIEW_TIMING_LEAST_PS  := 5
+VIEW_TIMING_SHARE     := 0.02
+# VIEW_TIMING_CRPR=0 times the netlist without reconvergence credit, which the model cannot carry
+VIEW_TIMING_CRPR      ?= 1
+
+.PHONY: check-abstract check-model-timing check-views-bad
+
+check-abstract:
+	$(call check_need,$(CHECK_VIEW_LEF),$@)
+	$(call check_need,$(CHECK_VIEW_DEF),$@)
+	$(PYTHON) checks/views.py abstract --lef $(CHECK_VIEW_LEF) --def $(CHECK_VIEW_DEF)
+
+check-model-timing:
+	$(call check_need,$(LAYOUT_DIR)/final.odb,$@)
+	$(call check_need,$(LAYOUT_DIR)/final.spef,$@)
+	$(call check_need,$(CHECK_VIEW_LEF),$@)
+	mkdir -p $(CHECK_VIEWS) $(LOGS)
+	set -e; for corner in $(VIEW_TIMING_CORNERS); do \
+	  test -s $(CHECK_VIEW_MODELS)/$(DESIGN_NAME)_$$corner.lib || { echo "$@: FAIL, no model for $$corner"; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_TIMING_SIDE=netlist VIEW_TIMING_OUT=$(CHECK_VIEWS)/netlist_$$corner.tsv \
+	    VIEW_TIMING_CRPR=$(VIEW_TIMING_CRPR) \
+	    $(PNR_STAGE) -log $(LOGS)/view_timing_netlist_$$corner.log checks/view_timing.tcl \
+	    > $(LOGS)/view_timing_netlist_$$corner.out 2>&1 || { tail -n 30 $(LOGS)/view_timing_netlist_$$corner.out; exit 1; }; \
+	  $(PYTHON) checks/views.py wrapper --liberty $(CHECK_VIEW_MODELS)/$(DESIGN_NAME)_$$corner.lib \
+	    --top $(VIEW_WRAPPER_TOP) --out $(CHECK_VIEWS)/wrapper_$$corner.v; \
+	  VIEW_CORNER=$$corner VIEW_TIMING_SIDE=model VIEW_TIMING_OUT=$(CHECK_VIEWS)/model_$$corner.tsv \
+	    VIEW_LEF=$(CHECK_VIEW_LEF) VIEW_LIB=$(CHECK_VIEW_MODELS)/$(DESIGN_NAME)_$$corner.lib \
+	    VIEW_WRAPPER=$(CHECK_VIEWS)/wrapper_$$corner.v VIEW_WRAPPER_TOP=$(VIEW_WRAPPER_TOP) \
+	    VIEW_REFERENCES=$(CHECK_VIEWS)/netlist_$$corner.tsv \
+	    $(PNR_STAGE) -log $(LOGS)/view_timing_model_$$corner.log checks/view_timing.tcl \
+	    > $(LOGS)/view_timing_model_$$corner.out 2>&1 || { tail -n 30 $(LOGS)/view_timing_model_$$corner.out; exit 1; }; \
+	done
+	$(PYTHON) checks/views.py timing --least $(VIEW_TIMING_LEAST_PS) --share $(VIEW_TIMING_SHARE) --out $(CHECK_VIEWS)/model_timing.tsv \
+	  --netlist $(foreach corner,$(VIEW_TIMING_CORNERS),$(CHECK_VIEWS)/netlist_$(corner).tsv) \
+	  --model $(foreach corner,$(VIEW_TIMING_CORNERS),$(CHECK_VIEWS)/model_$(corner).tsv)
+
+# SPOILED VIEWS
+# Each view check runs on inputs spoiled on purpose. The target passes only when every check fails
+# and names the fault: an abstract with a wrong height, one with a renamed pin, a pin on another
+# layer and a pin moved to the south edge; the fast model timed as the slow one; a committed Liberty file and
+# manifest that differ from the rebuilt ones.
+CHECK_VIEWS_BAD := $(CHECKS_DIR)/views_bad
+SUBMAKE          = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+check-views-bad:
+	rm -rf $(CHECK_VIEWS_BAD)
+	mkdir -p $(CHECK_VIEWS_BAD)/models $(CHECK_VIEWS_BAD)/saved
+	sed -E 's/^(  SIZE [0-9.]+ BY )/\11/' $(CHECK_VIEW_LEF) > $(CHECK_VIEWS_BAD)/size.lef
+	! $(SUBMAKE) check-abstract CHECK_VIEW_LEF=$(CHECK_VIEWS_BAD)/size.lef > $(CHECK_VIEWS_BAD)/size.log 2>&1
+	grep -q 'SIZE .*, the DEF.s die' $(CHECK_VIEWS_BAD)/size.log
+	sed -E -e 's/^(  (PIN|END) )desc_valid$$/\1desc_valid_x/' -e '/^  PIN clk$$/,/^  END clk$$/s/LAYER M5/LAYER M4/' \
+	  -e '/^  PIN rst_n$$/,/^  END rst_n$$/s/RECT +([0-9.]+) [0-9.]+ ([0-9.]+) [0-9.]+ ;/RECT \1 0 \2 0.4 ;/' \
+	  $(CHECK_VIEW_LEF) > $(CHECK_VIEWS_BAD)/pins.lef
+	! $(SUBMAKE) check-abstract CHECK_VIEW_LEF=$(CHECK_VIEWS_BAD)/pins.lef > $(CHECK_VIEWS_BAD)/pins.log 2>&1
+	grep -q 'desc_valid: a DEF port with no LEF pin' $(CHECK_VIEWS_BAD)/pins.log
+	grep -q 'clk: layer M4 in the LEF, M5 in the DEF' $(CHECK_VIEWS_BAD)/pins.log
+	grep -q 'rst_n: south edge in the LEF, north in the DEF' $(CHECK_VIEWS_BAD)/pins.log
+
+	cp $(CHECK_VIEW_MODELS)/$(DESIGN_NAME)_fast.lib $(CHECK_VIEWS_BAD)/models/$(DESIGN_NAME)_slow.lib
+	cp $(CHECK_VIEW_MODELS)/$(DESIGN_NAME)_fast.lib $(CHECK_VIEWS_BAD)/models/$(DESIGN_NAME)_fast.lib
+	! $(SUBMAKE) check-model-timing CHECK_VIEW_MODELS=$(CHECK_VIEWS_BAD)/models CHECK_VIEWS=$(CHECK_VIEWS_BAD)/timing \
+	  > $(CHECK_VIEWS_BAD)/timing.log 2>&1
+	grep -q '^  slow setup .* more than' $(CHECK_VIEWS_BAD)/timing.log
+
+	cp $(VIEWS_SAVED)/* $(CHECK_VIEWS_BAD)/saved/
+	sed -i 's/^  nom_temperature : .*/  nom_temperature : 25.0;/' $(CHECK_VIEWS_BAD)/saved/$(DESIGN_NAME)_slow.lib
+	sed -E -i '3s/\t[0-9]+\t/\t1\t/' $(CHECK_VIEWS_BAD)/saved/manifest.tsv
+	! $(PYTHON) checks/views.py same --committed $(CHECK_VIEWS_BAD)/saved --built $(VIEWS_DIR) \
+	  --files $(notdir $(VIEW_MODELS)) manifest.tsv > $(CHECK_VIEWS_BAD)/same.log 2>&1
+	grep -q '$(DESIGN_NAME)_slow.lib: differs' $(CHECK_VIEWS_BAD)/same.log
+	grep -q 'manifest.tsv: differs' $(CHECK_VIEWS_BAD)/same.log
+	@echo "check-views-bad: every view check failed on its spoiled input, see $(CHECK_VIEWS_BAD)"

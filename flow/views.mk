@@ -19,7 +19,7 @@ VIEW_HEADER    = Written by make views (flow/views.tcl, flow/views.py)
 VIEW_MODELS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .v .spef _func.sdc _shift.sdc)
 
-.PHONY: views views-save
+.PHONY: views views-save views-check
 
 views: $(VIEW_MODELS) $(VIEWS_DIR)/manifest.tsv
 	ls -l $(VIEWS_DIR)
@@ -65,3 +65,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_WORK)/$(DESIGN_NAME)_%.lib flow/views
 # COMMITTED COPIES
 views-save: views
 	cp $(VIEW_MODELS) $(VIEWS_DIR)/manifest.tsv $(VIEWS_SAVED)/
+
+# Every view is written again, and the committed LEF, Liberty and manifest must equal the new
+# ones apart from the first line and the manifest's commit column, which name the layout's commit.
+views-check:
+	rm -rf $(VIEWS_DIR)
+	$(MAKE) --no-print-directory views
+	$(PYTHON) checks/views.py same --committed $(VIEWS_SAVED) --built $(VIEWS_DIR) \
+	  --files $(notdir $(VIEW_MODELS)) manifest.tsv
