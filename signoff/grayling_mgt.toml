@@ -134,3 +134,18 @@ model = ["rtl/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
+
+# HAND-OFF VIEWS
+# make views writes them from the routed layout and views-save copies them to views/
+
+[[rebuilt]]
+committed = "views/grayling_mgt.lef"
+built = "build/layout/views/grayling_mgt.lef"
+
+[[rebuilt]]
+committed = "views/grayling_mgt_*.lib"
+built = "build/layout/views/grayling_mgt_*.lib"
+
+[[rebuilt]]
+committed = "views/manifest.tsv"
+built = "build/layout/views/manifest.tsv"
