@@ -12,7 +12,10 @@ Views
 -----
 
 ``make views`` builds these views from the routed database into
-``build/layout/views``.
+``build/layout/views``. The LEF and the Liberty models are committed in
+``views/``, with a manifest that gives the size, SHA-256 and layout commit of
+each of the other files. The first line of each committed file names the
+layout's commit.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +45,23 @@ Liberty figures that include a macro path are estimates. The models are
 written from an SDC without the input driving cell, because a model would
 count it into every arc, and they leave out path exceptions with ``-through``
 or ``-to`` (the crossing bounds), which can only make them tighter.
+
+The chip must use the models as follows.
+
+- Apply the block's 5% late and early cell derates to the models as to any
+  cell. Their clock-to-output arcs are written without them, while their
+  setup and hold arcs already include the block's own.
+- Move each port budget by the block's clock arrival at its reference
+  register when timing the ports through a model, because the budgets count
+  from that register and a model has none. The arrivals of each corner are
+  in the run record *Hand-off views*, section Timing through the models.
+- Time the 888 ps bounds of ``rst_n`` and ``mgmt_rst_n`` on the netlist. They
+  ignore clock latency, which the models' arcs contain, so a model reads them
+  about one clock insertion delay too late.
+
+Output slack through a model reads 2 to 25 ps lower than in the netlist,
+mostly because only the netlist credits the clock buffers that the launching
+and the reference register share. Input slack agrees within 3 ps.
 
 
 Placement and ports

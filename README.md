@@ -50,6 +50,7 @@ Figures are from these runs unless the last column says otherwise.
 | scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops, flushed in simulation | own checks |
 | pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks |
 | clock gating throughout | every ungated register listed with its reason | 75.7% of registers behind a gate, 84.2% without the pass-through, 148 ungated without a design reason | own checks, layout of d7af5fa (runs/own_checks.rst) |
+| hand-off models against the netlist | each port group within 5 ps or 2% of the period | 14.4 ps on `clk` ports, 25.0 ps on `reg_` (80 ps allowed), abstract equal to the DEF | own checks on the d7af5fa layout (Hand-off views) |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC violations beyond the stock classes, LVS clean | whole sign-off |
 | line and branch coverage | at least 90% | 99.3% lines, 99.0% branches | whole sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | whole sign-off (runs/mutants.rst) |
@@ -76,6 +77,7 @@ Hold at FF has only 0.1 ps of margin.
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, design review and integration notes, and the macro map and pin table generated from the layout |
 | runs/ | the run table (runs/runs.csv) and a record of each run that decided something |
+| views/ | the committed hand-off LEF and Liberty models, and the manifest of the other views |
 
 ## Building and testing
 
@@ -94,5 +96,8 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make checks`, `make check-clocks` | the own checks and the clock report on the newest layout |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make doc-tables`, `make update-doc-tables` | the macro map and the pin table of the integration notes from the final DEF, into build/doc and then into doc/ (`LAYOUT_COMMIT` names the commit that built the layout) |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the layout to GDS, the whole sign-off run, then the routed-design gate, clock report and own checks |
+| `make views` | the hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC and their manifest |
+| `make views-save`, `make views-check` | copy the LEF, Liberty and manifest to views/; build the views again and compare the committed ones |
+| `make check-abstract`, `make check-model-timing` | the abstract against the DEF; port slack through the models against the netlist at SS and FF |
+| `make check-views-bad` | each view check on spoiled inputs, which must fail |
+| `make signoff` | the layout to GDS and the hand-off views, the whole sign-off run, then the routed-design gate, clock report and own checks |
