@@ -14,7 +14,7 @@ VIEWS_SAVED      = views
 LAYOUT_COMMIT ?= $(shell cat $(LAYOUT_DIR)/final.commit 2>/dev/null)
 VIEW_LAYOUT    = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.odb)
 VIEW_GDS       = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.gds)
-VIEW_HEADER    = Written by make views (flow/views.tcl, flow/views.py)
+VIEW_HEADER    = Written by make views
 
 VIEW_MODELS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .v .spef _func.sdc _shift.sdc)
@@ -35,7 +35,8 @@ $(VIEW_COPIES) &: $(VIEW_LAYOUT) $(VIEW_GDS) $(SDC_FUNC) $(SDC_SHIFT)
 	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
 
 $(VIEWS_DIR)/manifest.tsv: $(VIEW_COPIES) flow/views.py
-	$(PYTHON) flow/views.py manifest --out $@ --commit '$(LAYOUT_COMMIT)' --text '$(VIEW_HEADER)' $(VIEW_COPIES)
+	$(PYTHON) flow/views.py manifest --out $@ --commit '$(LAYOUT_COMMIT)' --text '$(VIEW_HEADER) (flow/views.py)' \
+	  $(VIEW_COPIES)
 
 # MODELS
 .SECONDARY: $(VIEWS_WORK)/$(DESIGN_NAME).lef $(addprefix $(VIEWS_WORK)/$(DESIGN_NAME)_,$(addsuffix .lib,$(VIEW_CORNERS)))
@@ -57,10 +58,12 @@ $(VIEWS_WORK)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(FLOW_DIR)/views.tcl $(VIEW_LAY
 	test -s $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_WORK)/$(DESIGN_NAME).lef flow/views.py
-	$(PYTHON) flow/views.py header --view $< --out $@ --commit '$(LAYOUT_COMMIT)' --text '$(VIEW_HEADER)'
+	$(PYTHON) flow/views.py header --view $< --out $@ --commit '$(LAYOUT_COMMIT)' \
+	  --text '$(VIEW_HEADER) (flow/views_abstract.tcl, flow/views.py)'
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_WORK)/$(DESIGN_NAME)_%.lib flow/views.py
-	$(PYTHON) flow/views.py header --view $< --out $@ --commit '$(LAYOUT_COMMIT)' --text '$(VIEW_HEADER)'
+	$(PYTHON) flow/views.py header --view $< --out $@ --commit '$(LAYOUT_COMMIT)' \
+	  --text '$(VIEW_HEADER) (flow/views.tcl, flow/views.py)'
 
 # COMMITTED COPIES
 views-save: views
