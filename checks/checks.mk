@@ -212,10 +212,12 @@ check-model-timing:
 	  --model $(foreach corner,$(VIEW_TIMING_CORNERS),$(CHECK_VIEWS)/model_$(corner).tsv)
 
 # SPOILED VIEWS
-# Each view check runs on inputs spoiled on purpose. The target passes only when every check fails
-# and names the fault: an abstract with a wrong height, one with a renamed pin, a pin on another
-# layer and a pin moved to the south edge; the fast model timed as the slow one; a committed Liberty file and
-# manifest that differ from the rebuilt ones.
+# Each view check runs on inputs spoiled on purpose, and the target passes only when every check
+# fails and names the fault. The spoiled inputs are:
+# - an abstract with a wrong height
+# - an abstract with a renamed pin, a pin on another layer and a pin moved to the south edge
+# - the fast model in place of the slow one
+# - a committed slow model and manifest that differ from the rebuilt ones
 CHECK_VIEWS_BAD := $(CHECKS_DIR)/views_bad
 SUBMAKE          = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
