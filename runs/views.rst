@@ -3,7 +3,10 @@ Hand-off views
 
 We wrote the hand-off views from the last complete layout, the one built by
 the flow of commit d7af5fa, and checked them against that layout with the
-scripts of commit ed84f88. The layout was a copy outside the work tree, so
+scripts of commit ed84f88. At commit 3143150, whose changes touch only the
+headers and comments, every check below was run again with the same figures.
+The times given are those of the first runs. The layout was a copy outside
+the work tree, so
 every command below was given ``LAYOUT_DIR`` for the copy,
 ``LAYOUT_COMMIT=d7af5fa``, ``LAYOUT_AS_IS=1`` and ``PNR_THREADS=4``. The copy
 has no synthesized netlist beside it and the thread count is part of the stage
