@@ -53,7 +53,10 @@ def main():
     if missing:
         sys.exit(f"gds merge: no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-    layout.write(args.out)
+    # Without dates in its header the file repeats exactly, so the views' manifest can hold its hash.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds merge: {args.out}, top cell {top.name}, {len(used)} cell masters, "
           f"{len(empty)} without a layout ({' '.join(empty)})")
 
