@@ -124,6 +124,7 @@ export SCAN_ORDER_ALLOWANCE = 5
 # The routed layout keeps this much hold slack (ps) at every corner, as a flat timing of the whole
 # chip reads hold inside a block 4 to 6 ps worse than the block alone.
 export ECO_HOLD_MARGIN  = 7
+export ECO_ROUNDS       = 3
 
 # CLOCK REPORT
 # Sign-off's rule for ASAP7: port registers within 5% of the period or 30 ps of the mean arrival,

@@ -18,8 +18,17 @@ foreach scene $scenes {
 proc worst {side scene} {
   get_property [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0] slack
 }
+# Slew, load and fanout limits of every scene, as violating pins
+proc electrical_misses {} {
+  with_output_to_variable lines {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all {\(VIOLATED\)} $lines]
+}
 proc misses {} {
   set found {}
+  set pins [electrical_misses]
+  if {$pins > 0} {
+    lappend found "$pins pins over slew, load or fanout limits"
+  }
   foreach scene $::scenes {
     if {[worst max $scene] < 0} {
       lappend found "setup $scene"
@@ -33,16 +42,21 @@ proc misses {} {
 foreach scene $scenes {
   puts [format "eco: before, %-10s setup %7.1f ps, hold %7.1f ps" $scene [worst max $scene] [worst min $scene]]
 }
+puts "eco: before, [electrical_misses] pins over slew, load or fanout limits"
 
 # REPAIR
-# Only a routed layout that misses setup, or the hold margin kept for the top level, is changed.
-# New and resized cells are placed among locked neighbours, and every net whose pins changed is
-# routed again.
-set missed [misses]
-if {[llength $missed] == 0} {
-  puts "eco: nothing to repair"
-} else {
-  puts "eco: repairing [join $missed {, }]"
+# Only a routed layout that misses setup, a slew or load limit, or the hold margin kept for the top
+# level, is changed. New and resized cells are placed among locked neighbours, and every net whose
+# pins changed is routed again. A round can leave a miss of its own, so rounds repeat up to a limit.
+set round 0
+while {[llength [set missed [misses]]] > 0} {
+  if {$round == $::env(ECO_ROUNDS)} {
+    puts "eco: after $round rounds still missing [join $missed {, }]"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    break
+  }
+  incr round
+  puts "eco: round $round repairs [join $missed {, }]"
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -55,9 +69,14 @@ if {[llength $missed] == 0} {
       $inst setPlacementStatus LOCKED
     }
   }
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-  repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
-  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  if {[lsearch -glob $missed "*limits"] >= 0} {
+    repair_design
+  }
+  if {[lsearch -regexp $missed {^(setup|hold) }] >= 0} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -106,8 +125,13 @@ if {[llength $missed] == 0} {
     read_spef -corner $scene $::env(LAYOUT_DIR)/8_eco.spef
   }
   foreach scene $scenes {
-    puts [format "eco: after, %-10s setup %7.1f ps, hold %7.1f ps" $scene [worst max $scene] [worst min $scene]]
+    puts [format "eco: after round %d, %-10s setup %7.1f ps, hold %7.1f ps" $round $scene \
+      [worst max $scene] [worst min $scene]]
   }
+  puts "eco: after round $round, [electrical_misses] pins over slew, load or fanout limits"
+}
+if {$round == 0} {
+  puts "eco: nothing to repair"
 }
 
 write_db $::env(LAYOUT_DIR)/8_eco.odb

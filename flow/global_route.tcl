@@ -46,6 +46,9 @@ set_mode func
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+# A delay cell is a weak driver, and some that hold repair put in front of macro inputs broke the
+# slew and load limits after extraction, so slew and load are repaired once more after it.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/reports/congestion_repaired.rpt
 foreach inst $held {
