@@ -123,7 +123,7 @@ export SCAN_ORDER_ALLOWANCE = 5
 # ECO
 # The routed layout keeps this much hold slack (ps) at every corner, as a flat timing of the whole
 # chip reads hold inside a block 4 to 6 ps worse than the block alone.
-export ECO_HOLD_MARGIN  = 7
+export ECO_HOLD_MARGIN  = 6
 export ECO_ROUNDS       = 3
 
 # CLOCK REPORT

@@ -9,7 +9,7 @@ file mkdir $::env(LAYOUT_DIR)/reports
 
 # EXTRACTED TIMING
 source $::env(FLOW_DIR)/extraction.tcl
-write_spef $::env(LAYOUT_DIR)/7_route.spef
+extract_layout $::env(LAYOUT_DIR)/7_route.extract.def $::env(LAYOUT_DIR)/7_route.spef
 set scenes {slow fast shift_slow shift_fast}
 foreach scene $scenes {
   read_spef -corner $scene $::env(LAYOUT_DIR)/7_route.spef
@@ -119,8 +119,7 @@ while {[llength [set missed [misses]]] > 0} {
   puts "eco: detailed route, [regexp -all {violation type} [read $drc]] violations"
   close $drc
 
-  source $::env(FLOW_DIR)/extraction.tcl
-  write_spef $::env(LAYOUT_DIR)/8_eco.spef
+  extract_layout $::env(LAYOUT_DIR)/8_eco.extract.def $::env(LAYOUT_DIR)/8_eco.spef
   foreach scene $scenes {
     read_spef -corner $scene $::env(LAYOUT_DIR)/8_eco.spef
   }

@@ -1,15 +1,13 @@
-# The technology LEF gives the cut layers no resistance, so extraction would count every via as
-# free. Each cut gets the resistance that the kit's RC file gives it, there in kilohms.
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set cuts 0
-foreach line [split [read $rc_file] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> cut kilohms]} {
-    [[ord::get_db_tech] findLayer $cut] setResistance [expr {1000.0 * $kilohms}]
-    incr cuts
+# The layout tool's own extraction read hold at the fast corner 4 ps better than sign-off's on the
+# same layout, so the routed layout is extracted by OpenROAD, as in sign-off, from a DEF of it.
+proc extract_layout {def spef} {
+  write_def $def
+  set log [file rootname $spef].extract.log
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(OPENROAD) -no_init -no_splash -exit \
+      $::env(FLOW_DIR)/extract.tcl > $log 2>@1} message]} {
+    error "extraction of $def failed, see $log: $message"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction of $def wrote no $spef, see $log"
   }
 }
-close $rc_file
-if {$cuts == 0} {
-  error "no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
-}
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

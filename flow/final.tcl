@@ -111,7 +111,7 @@ write_verilog -remove_cells "$::env(TAP_CELL) FILLER* DECAP*" $::env(LAYOUT_DIR)
 # Each scene reads the parasitics of its own corner. The kit has one set of extraction rules,
 # so the file is the same for all.
 source $::env(FLOW_DIR)/extraction.tcl
-write_spef $::env(LAYOUT_DIR)/final.spef
+extract_layout $::env(LAYOUT_DIR)/final.def $::env(LAYOUT_DIR)/final.spef
 set scenes {func slow SS func fast FF shift shift_slow SS shift shift_fast FF}
 foreach {mode scene corner} $scenes {
   read_spef -corner $scene $::env(LAYOUT_DIR)/final.spef

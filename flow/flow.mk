@@ -4,7 +4,7 @@ include flow/config.mk
 export FLOW_DIR = flow
 export PLAN_TCL = $(LAYOUT_DIR)/floorplan_plan.tcl
 export PYTHON   ?= python3
-OPENROAD        ?= openroad
+export OPENROAD ?= openroad
 
 LOGS      = $(LAYOUT_DIR)/logs
 PNR_STAGE = $(PNR) -threads $(PNR_THREADS) -no_init -exit
@@ -67,8 +67,8 @@ CTS_VARS         = $(CORNER_VARS) CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFE
 GLOBAL_ROUTE_VARS = $(CORNER_VARS) SCAN_ENABLE ROUTE_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN \
                     HOLD_DELAY_CELLS FILL_CELLS
 DETAILED_ROUTE_VARS = $(CORNER_VARS)
-ECO_VARS         = $(CORNER_VARS) PLATFORM_DIR HOLD_DELAY_CELLS ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS
-FINAL_VARS       = $(CORNER_VARS) TAP_CELL PLATFORM_DIR
+ECO_VARS         = $(CORNER_VARS) PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS OPENROAD HOLD_DELAY_CELLS ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS
+FINAL_VARS       = $(CORNER_VARS) TAP_CELL PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS OPENROAD
 GDS_VARS         = TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KLAYOUT_TECH GDS_ALLOW_EMPTY
 REPORT_VARS      = REPORT_PATHS HEAD_MACROS ENTRY_MACROS BANK_RETURN WALKER_ENTRY
 
@@ -93,10 +93,10 @@ $(LAYOUT_DIR)/6_global_route.stamp: $(LAYOUT_DIR)/5_cts.stamp layout-stamps
 $(LAYOUT_DIR)/7_route.stamp: $(LAYOUT_DIR)/6_global_route.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/load_corners.tcl,$(DETAILED_ROUTE_VARS))
 $(LAYOUT_DIR)/8_eco.stamp: $(LAYOUT_DIR)/7_route.stamp layout-stamps
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extraction.tcl \
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/extract.tcl \
 	  $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/load_shift.tcl,$(ECO_VARS))
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_eco.stamp layout-stamps
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extraction.tcl \
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/extract.tcl \
 	  $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/load_shift.tcl,$(FINAL_VARS))
 $(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.stamp layout-stamps
 	$(call stamp,$< $(FLOW_DIR)/gds_merge.py,$(GDS_VARS))
@@ -135,19 +135,8 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.stamp | $(LAYOUT_DIR)/6_global_
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.stamp | $(LAYOUT_DIR)/7_route.odb
 	$(call run_stage,eco)
 
-# The hand-off views name the layout by the last commit that changed one of its sources, so a
-# later commit of views or records alone leaves their headers as they are.
-LAYOUT_SOURCES = design.json rtl constraints tools/synth.tcl flow/config.mk flow/flow.mk \
-                 flow/floorplan_plan.py flow/floorplan.tcl flow/load_design.tcl flow/scan_swap.tcl \
-                 flow/power_grid.tcl flow/taps.tcl flow/place.tcl flow/load_timing.tcl \
-                 flow/scan_stitch.tcl flow/scan_chains.py flow/cts.tcl flow/load_corners.tcl \
-                 flow/load_shift.tcl flow/scan_reorder.tcl flow/scan_reorder.py flow/global_route.tcl \
-                 flow/detailed_route.tcl flow/eco.tcl flow/extraction.tcl flow/final.tcl flow/gds_merge.py
-
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp | $(LAYOUT_DIR)/8_eco.odb
 	$(call run_stage,final)
-	echo "$$(git log -1 --format=%h -- $(LAYOUT_SOURCES))$$(git status --porcelain -- $(LAYOUT_SOURCES) | grep -q . && echo -dirty)" \
-	  > $(LAYOUT_DIR)/final.commit
 
 # The cells' layouts are read where the kit keeps them; the merged file is written under build/.
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp | $(LAYOUT_DIR)/final.odb

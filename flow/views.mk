@@ -8,10 +8,19 @@ export VIEW_SDC  = $(VIEWS_WORK)/$(DESIGN_NAME)_views.sdc
 VIEW_CORNERS     = slow typical fast
 VIEWS_SAVED      = views
 
-# The final stage records its commit. A layout copied from another build has no record, so its
-# commit is given on the command line, together with LAYOUT_AS_IS=1, which takes the layout as it
-# is instead of checking its stages.
-LAYOUT_COMMIT ?= $(shell cat $(LAYOUT_DIR)/final.commit 2>/dev/null)
+# The hand-off views name the layout by the last commit that changed one of its sources, so a
+# later commit of views or records alone leaves their headers as they are. A layout copied from
+# another build gets its commit on the command line, together with LAYOUT_AS_IS=1, which takes
+# the layout as it is instead of checking its stages.
+LAYOUT_SOURCES = design.json rtl constraints tools/synth.tcl flow/config.mk flow/flow.mk \
+                 flow/floorplan_plan.py flow/floorplan.tcl flow/load_design.tcl flow/scan_swap.tcl \
+                 flow/power_grid.tcl flow/taps.tcl flow/place.tcl flow/load_timing.tcl \
+                 flow/scan_stitch.tcl flow/scan_chains.py flow/cts.tcl flow/load_corners.tcl \
+                 flow/load_shift.tcl flow/scan_reorder.tcl flow/scan_reorder.py flow/global_route.tcl \
+                 flow/detailed_route.tcl flow/eco.tcl flow/extraction.tcl flow/extract.tcl flow/final.tcl \
+                 flow/gds_merge.py
+LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))$(shell git status --porcelain -- \
+                   $(LAYOUT_SOURCES) | grep -q . && echo -dirty)
 VIEW_LAYOUT    = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.odb)
 VIEW_GDS       = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.gds)
 VIEW_HEADER    = Written by make views
