@@ -39,7 +39,8 @@ $(VIEW_COPIES) &: $(VIEW_LAYOUT) $(VIEW_GDS) $(SDC_FUNC) $(SDC_SHIFT)
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN_NAME).def
 	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
-	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	# The extraction dates its SPEF; the view goes without the date, so that its hash repeats.
+	sed '1,20s/^\*DATE ".*"$$/*DATE ""/' $(LAYOUT_DIR)/final.spef > $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	cp $(SDC_FUNC) $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
 	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
 
