@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/docs.mk
 include flow/records.mk
+include flow/pictures.mk
 include tb/bench.mk
 include tb/performance.mk
 include checks/checks.mk
