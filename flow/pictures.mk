@@ -1,25 +1,46 @@
 # PICTURES
 # PICTURE_RUN names the layout or sign-off run in the titles and in the names of the kept copies.
+# The unit picture gives one colour a unit, at most eight. Cells whose names start with none of
+# these, among them the clock tree, hold and repair buffers, stay grey.
+export PICTURE_UNITS = intake=u_intake.* walkers=u_walker_pool.* bank_arbiters=g_bank*.u_bank_arbiter.* \
+                       bank_channels=g_bank*.u_entry_bank.* lanes=g_lane* splice_engine=u_splice_engine.* \
+                       register_port=u_reg_port.* pass-through=u_pass_through.*
+export PICTURE_WIDTH = 1200
 SIGNOFF_DIR   ?= $(BUILD)/signoff/$(TOP)
 PICTURES_DIR  ?= $(BUILD)/pictures
 PICTURE_RUN   ?=
 SUPPLY_RAIL   ?= VDD
 RAILS         ?= VDD VSS
-PICTURE_NAMES  = congestion $(addprefix drop_,$(RAILS))
+PICTURE_NAMES  = units congestion $(addprefix drop_,$(RAILS))
 PICTURE_LOGS   = $(PICTURES_DIR)/logs
 PICTURE_DATA   = $(PICTURES_DIR)/data
 LAYOUT_TITLE   = $(if $(PICTURE_RUN),layout $(PICTURE_RUN))
 SIGNOFF_TITLE  = $(if $(PICTURE_RUN),sign-off run $(PICTURE_RUN))
 
-.PHONY: pictures picture-congestion picture-drop pictures-keep
+.PHONY: pictures picture-units picture-congestion picture-drop pictures-keep
 
-pictures: picture-congestion picture-drop
+pictures: picture-units picture-congestion picture-drop
 	@ls -l $(addprefix $(PICTURES_DIR)/,$(addsuffix .png,$(PICTURE_NAMES)))
 
 # A missing input fails the picture
 define picture_need
 	@test -s "$(1)" || { echo "$(2): FAIL no input $(1)"; exit 1; }
 endef
+
+# The window's session can hang on a fault and always exits with 0, so it has a time limit and
+# passes only with its closing line and the picture.
+picture-units:
+	$(call picture_need,$(LAYOUT_DIR)/final.def,$@)
+	@mkdir -p $(PICTURE_LOGS)
+	rm -f $(PICTURES_DIR)/units_full.png
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(abspath $(PICTURES_DIR))/units_full.png \
+	  PICTURE_RUN="$(LAYOUT_TITLE)" QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(OPENROAD) -gui -no_init -no_splash $(FLOW_DIR)/picture_units.tcl > $(PICTURE_LOGS)/units.out 2>&1 \
+	  || { tail -n 20 $(PICTURE_LOGS)/units.out; exit 1; }
+	@grep '^units:\|^picture:' $(PICTURE_LOGS)/units.out
+	@grep -qx 'picture: done' $(PICTURE_LOGS)/units.out || { echo "$@: FAIL, see $(PICTURE_LOGS)/units.out"; exit 1; }
+	$(call picture_need,$(PICTURES_DIR)/units_full.png,$@)
+	$(PYTHON) $(FLOW_DIR)/png_palette.py --in $(PICTURES_DIR)/units_full.png --out $(PICTURES_DIR)/units.png
 
 picture-congestion: PNR_THREADS = 1
 picture-congestion:
