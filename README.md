@@ -100,4 +100,5 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make views-save`, `make views-check` | copy the LEF, Liberty and manifest to views/; build the views again and compare the committed ones |
 | `make check-abstract`, `make check-model-timing` | the abstract against the DEF; port slack through the models against the netlist at SS and FF |
 | `make check-views-bad` | each view check on spoiled inputs, which must fail |
+| `make pictures` | pictures of the routed cells by unit, the global route congestion and the static drop of each rail, in build/pictures (the record Layout pictures shows those of d7af5fa) |
 | `make signoff` | the layout to GDS and the hand-off views, the whole sign-off run, then the routed-design gate, clock report and own checks |
