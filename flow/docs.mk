@@ -1,10 +1,8 @@
 # DOCUMENT TABLES
 # The macro map and the pin table are written from the final DEF into build/doc, and copied into
-# doc/ by update-doc-tables. LAYOUT_COMMIT names the commit that built the layout, so it must be
-# given when the layout is older than the checkout.
+# doc/ by update-doc-tables. They name the layout by LAYOUT_COMMIT, as the hand-off views do.
 DOC_BUILD     = $(BUILD)/doc
 DOC_DEF      ?= $(LAYOUT_DIR)/final.def
-LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 .PHONY: bank-map pin-table doc-tables update-doc-tables
 
