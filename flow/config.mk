@@ -126,6 +126,9 @@ export SCAN_ORDER_ALLOWANCE = 5
 export ECO_HOLD_MARGIN  = 6
 export ECO_ROUNDS       = 3
 
+# FINAL REPORT
+export REPORT_CORNERS   = slow typical fast
+
 # CLOCK REPORT
 # Sign-off's rule for ASAP7: port registers within 5% of the period or 30 ps of the mean arrival,
 # whichever is more, at every corner, and clock pins within 60 ps of slew at the typical corner.

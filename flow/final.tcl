@@ -1,8 +1,12 @@
 read_db $::env(LAYOUT_DIR)/8_eco.odb
+# The report times the typical corner too, beside the two that the repairs use.
+set ::env(CORNERS) $::env(REPORT_CORNERS)
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/load_shift.tcl
+define_scene shift_typical -mode shift -liberty $::env(TYPICAL_LIBS)
+read_sdc -mode shift $::env(SDC_SHIFT)
 
 set block [ord::get_db_block]
 file mkdir $::env(LAYOUT_DIR)/reports
@@ -112,7 +116,8 @@ write_verilog -remove_cells "$::env(TAP_CELL) FILLER* DECAP*" $::env(LAYOUT_DIR)
 # so the file is the same for all.
 source $::env(FLOW_DIR)/extraction.tcl
 extract_layout $::env(LAYOUT_DIR)/final.def $::env(LAYOUT_DIR)/final.spef
-set scenes {func slow SS func fast FF shift shift_slow SS shift shift_fast FF}
+set scenes {func slow SS func typical TT func fast FF shift shift_slow SS shift shift_typical TT \
+  shift shift_fast FF}
 foreach {mode scene corner} $scenes {
   read_spef -corner $scene $::env(LAYOUT_DIR)/final.spef
 }
