@@ -35,9 +35,12 @@ mutants:
 
 # The whole run, then the project's own checks on the final layout. The run compares the committed
 # views with those just built.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 12 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) route-check check-clocks checks || status=1; \
 	exit $$status
 
