@@ -7,7 +7,7 @@ RECORD_LAYOUT ?= the layout in $(LAYOUT_DIR) at commit $(shell git rev-parse --s
 RECORD_RUN    ?= $(RECORD_LAYOUT) and its whole sign-off run
 HOLD_CENSUS   ?= $(RECORD_DIR)/hold_census.rst
 
-.PHONY: records record-paths record-hold record-timing
+.PHONY: records record-paths record-hold record-timing record-drc
 
 records: record-paths record-hold record-timing
 
@@ -23,3 +23,10 @@ record-hold:
 record-timing:
 	$(PYTHON) $(FLOW_DIR)/timing_compare.py --layout $(LAYOUT_DIR) --signoff $(SIGNOFF_OUT) \
 	  --run "$(RECORD_RUN)" --out $(RECORD_DIR)/signoff_timing.rst
+
+# Windows that the sampled DRC of each run read: NAME=FOLDER of a sign-off output, one per run
+DRC_RUNS ?= default=$(SIGNOFF_OUT)
+
+record-drc:
+	$(PYTHON) $(FLOW_DIR)/drc_windows.py $(addprefix --run ,$(DRC_RUNS)) --text "$(RECORD_RUN)" \
+	  --out $(RECORD_DIR)/drc_windows.rst
