@@ -2,12 +2,13 @@ ECO stage on the routed layout
 ==============================
 
 The ECO stage (``flow/eco.tcl``, ``make eco``) runs between detailed routing
-and the final stage, on the routed database. It extracts the layout with the
-kit's via resistances, reads the parasitics into every scene and changes the
+and the final stage, on the routed database. It extracts a DEF of the layout in
+OpenROAD with the kit's via resistances, as sign-off does, reads the
+parasitics into every scene and changes the
 layout only where it misses one of these:
 
 - setup slack below 0 in any scene,
-- hold slack below 7 ps (``ECO_HOLD_MARGIN``), the margin that the
+- hold slack below 6 ps (``ECO_HOLD_MARGIN``), the margin that the
   integration notes leave to the chip's flat timing,
 - a slew, load or fanout limit of the Liberty views or the SDC.
 
@@ -45,3 +46,29 @@ layout after its whole sign-off run had failed electrical on 26 delay cells
 in front of entry macro inputs (see *Sign-off on the routed layout*). The
 flow counted 38 pins over a limit at SS and FF, and one round of slew repair
 added 35 buffers and cleared all of them without touching hold.
+
+In the flow
+-----------
+
+On the layout of commit 990292d's flow the stage ran three rounds in 624 s
+(8 threads; each round extracts the layout once more):
+
+=====================  ==========  ==========  ==========  ==========
+item                   before      round 1     round 2     round 3
+=====================  ==========  ==========  ==========  ==========
+misses repaired                    hold FF     12 limits,  1 limit
+                                               hold FF
+cells changed                      734         84          1
+nets routed again                  1,312       166         2
+router violations                  0           0           0
+setup func SS          +38.2 ps    +38.4 ps    +38.4 ps    +38.4 ps
+hold func FF           -4.7 ps     +5.9 ps     +6.1 ps     +6.1 ps
+hold func SS           +17.0 ps    +26.6 ps    +26.6 ps    +26.6 ps
+pins over limits       0           12          1           0
+=====================  ==========  ==========  ==========  ==========
+
+Before the first round, hold at FF read -4.7 ps where the layout tool's own
+extraction had read -2.4 ps on the same routed layout (the run of commit
+09d77a5), the 2.3 ps that sign-off's extraction takes more. The hold cells of the first round drove 12 pins over their slew
+limit, which the next rounds buffered. The whole sign-off run on this layout
+read the same hold slack at every corner as the stage's last round.

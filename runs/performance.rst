@@ -4,8 +4,8 @@ Performance at several walker counts
 The walker count sets the area of Grayling-MGT. The plan set 40, any count
 from 16 to 48 is accepted, and the block is built at 48. The sustained rate
 must be at least 95% of one replication a cycle per ten walkers, capped at four
-a cycle. The hop must be at most 5 cycles and the first copy at most 9. We ran
-the testbench's workload run at 16, 24, 32, 40 and 48 walkers, and its latency
+a cycle. The hop must be at most 5 cycles and the first copy at most 9. The
+testbench's workload run went at 16, 24, 32, 40 and 48 walkers, and its latency
 run at 40 and 48, to measure these figures at the planned count and to see
 where the rate stops growing.
 
@@ -57,7 +57,7 @@ specification's pipeline table (Pipeline) the first copy enters the lane
 register 7 edges after acceptance and each further copy one hop of 5 cycles
 later, so the eighth copy is loaded 42 edges after acceptance. The rate of 2.874 at 16
 walkers is 0.180 copies a cycle for each walker, one packet every 44.5 cycles.
-We did not trace the other 2.5 cycles. They hold the retirement, which waits
+The other 2.5 cycles were not traced. They hold the retirement, which waits
 for older packets of the same group, and any wait for a busy lane or bank.
 
 A lane serves the walkers whose index modulo 4 is its own, so each lane has
@@ -87,7 +87,7 @@ PERFORMANCE_WALKERS=12 PERFORMANCE_LATENCY_WALKERS=12`` at ``3d8dc09``)::
     ERROR cycle 39902 op 746: ID register reads 474d010c
     performance: FAIL at 1 of 1 walker counts, table build/performance-12/performance.tsv
 
-We also ran all ten bench runs at every count, at commit ``3d8dc09``, with
+All ten bench runs were also run at every count, at commit ``3d8dc09``, with
 ``make performance PERFORMANCE_DIR=build/performance-all`` and
 ``PERFORMANCE_RUNS`` listing each of the 50 pairs (about 70 seconds). The
 latency run gave a hop of 5 and a first copy of 8 at every count. 49 of the 50

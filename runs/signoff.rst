@@ -139,5 +139,41 @@ It gave the same figures, with IR drop the only open item::
 
     SIGNOFF OPEN grayling_mgt (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Closure runs
+------------
+
+Third run: band straps and scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of commit e6e5525's flow (band straps of *Static IR drop in the
+north band*, scan chains ordered after the tree, delay cells for hold, the
+ECO stage, which found nothing to repair) was run whole with twelve jobs and
+``--record``. It took 74 minutes, 43 of them in the constraint audits of the
+two modes at SS::
+
+    SIGNOFF FAIL grayling_mgt (not signed off): 26 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    FAIL  electrical   3 of 13 items passed, 845 s
+            fail slew/func/SS: 26 pins over; worst hold26977/Y 0.5956 ns (at most 0.32), hold27003/Y 0.5577 ns (at most 0.32)
+            fail capacitance/func/SS: 3 pins over; worst hold26977/Y 31.38 fF (at most 23.04), hold27003/Y 29.25 fF (at most 23.04)
+    FAIL  ir           2 of 3 items passed, 1980 s
+            fail pending/*: nothing fails under the pending row grayling_mgt:ir: remove the row
+
+Static drop passed on both rails (1.81% on VDD, 1.89% on VSS), so the ir
+failure is only its pending row, now removed. The electrical failure is new:
+26 delay cells that hold repair had put in front of entry macro data inputs
+in bank 0 drove up to 0.60 ns of slew and 31 fF into two macros each, where
+the cell allows 0.32 ns and 23 fF. Global routing now repairs slew and load
+again after hold repair, and the ECO stage repairs slew and load on the
+extracted layout (*ECO stage on the routed layout*).
+
+The run also showed the flow reading hold at FF 3.3 ps better than sign-off
+(+7.6 ps against +4.3 ps), at head macro data inputs. Timed in one session
+with the fast libraries alone, the flow's own SPEF gave +7.1 ps on the next
+layout and sign-off's SPEF of that layout +3.2 ps, so the difference is the
+extraction: sign-off extracts in OpenROAD, the flow had extracted in the
+layout tool. The ECO and final stages now extract in OpenROAD, as sign-off
+does (commit 990292d), and the ECO stage keeps 6 ps of hold.
+
 .. include:: signoff_paths.rst
 .. include:: signoff_timing.rst

@@ -1,8 +1,8 @@
 Hand-off views
 ==============
 
-We wrote the hand-off views from the last complete layout, the one built by
-the flow of commit d7af5fa, and checked them against that layout with the
+The hand-off views were first written from the last complete layout, the one built by
+the flow of commit d7af5fa, and checked against that layout with the
 scripts of commit ed84f88. At commit 3143150, whose changes touch only the
 headers and comments, every check below was run again with the same figures.
 The times given are those of the first runs. The layout was a copy outside
@@ -41,7 +41,7 @@ file                           size       contents
 three models and the manifest equal to the committed ones, line for line
 below the header. The tool's output is therefore repeatable on one layout.
 Sign-off compares the same files under ``[[rebuilt]]`` in a whole run, which
-we did not start. ``signoff validate`` accepts the configuration.
+was not started then. ``signoff validate`` accepts the configuration.
 
 Abstract
 --------
@@ -136,7 +136,7 @@ netlist gets back the derate on the shared part. On ``pt_out[99]`` at FF that
 is 22.6 ps, since both registers hang on the same leaf buffer. The model has
 no clock tree inside, so it cannot give that credit and reads up to 25 ps
 less slack. The ``reg_`` outputs lose up to 25.0 ps the same way, inside
-their 80 ps tolerance. We ran the check once more with the credit turned off
+their 80 ps tolerance. The check was run once more with the credit turned off
 in the netlist (``make check-model-timing VIEW_TIMING_CRPR=0
 CHECK_VIEWS=build/checks/views_nocrpr``, 35 s). Every port other than the
 resets then agreed within -2.7 to +1.9 ps at both corners, so the credit is
@@ -202,3 +202,46 @@ Not done
   procedures, or the budgets with the reference arrivals above written in.
 - The reset bounds and the paths between the two clocks are not carried by
   the model (see above).
+
+
+Final layout
+------------
+
+The views of the closed layout (commit 990292d's flow, extracted in OpenROAD
+as in sign-off) were written with ``make views views-save`` and checked with
+``make check-abstract check-model-timing`` at commit 4b27111. The abstract
+passed (1,628 pins, SIZE 304.020 x 152.010 um, every pin on its DEF edge and
+layer), and every port group agreed within its tolerance. The budgets counted
+from ``u_walker_pool.g_walker[12].u_walker.walked[8]`` at SS (258.7 ps early,
+303.8 ps late) and ``u_splice_engine.g_slot[5].pointer[0]`` at FF (154.6 ps,
+179.4 ps) for ``clk``, and from register port registers for ``mgmt_clk``.
+
+======  =====  =========  ==========  ========  ==========  =================  ======
+corner  check  group      netlist ps  model ps  difference  worst port         result
+======  =====  =========  ==========  ========  ==========  =================  ======
+SS      setup  ``desc_``  124.7       126.3     +1.6        ``desc_valid``     pass
+SS      setup  ``rep_``   142.5       127.7     -14.8       ``rep_data[225]``  pass
+SS      setup  ``pt_``    116.4       118.1     +1.7        ``pt_in[208]``     pass
+SS      setup  ``reg_``   1935.2      1910.4    -24.8       ``reg_rdata[16]``  pass
+SS      setup  ``scan_``  275.3       277.1     +1.7        ``scan_in[0]``     pass
+SS      hold   ``desc_``  58.2        56.2      -2.0        ``desc_data[8]``   pass
+SS      hold   ``rep_``   41.2        29.8      -11.4       ``rep_data[241]``  pass
+SS      hold   ``pt_``    67.2        65.2      -2.0        ``pt_in[570]``     pass
+SS      hold   ``reg_``   52.1        50.9      -1.2        ``reg_addr[5]``    pass
+SS      hold   ``scan_``  47.4        46.2      -1.2        ``scan_in[15]``    pass
+FF      setup  ``desc_``  297.7       299.4     +1.7        ``desc_valid``     pass
+FF      setup  ``rep_``   271.0       265.3     -5.7        ``rep_data[225]``  pass
+FF      setup  ``pt_``    292.1       293.8     +1.7        ``pt_in[208]``     pass
+FF      setup  ``reg_``   2055.4      2041.3    -14.2       ``reg_rdata[16]``  pass
+FF      setup  ``scan_``  438.0       439.7     +1.7        ``scan_in[0]``     pass
+FF      hold   ``desc_``  25.1        23.1      -1.9        ``desc_data[44]``  pass
+FF      hold   ``rep_``   17.4        15.4      -2.0        ``rep_credit[3]``  pass
+FF      hold   ``pt_``    23.5        21.5      -2.0        ``pt_in[284]``     pass
+FF      hold   ``reg_``   23.4        22.4      -1.0        ``reg_req``        pass
+FF      hold   ``scan_``  20.2        19.2      -1.0        ``scan_in[15]``    pass
+======  =====  =========  ==========  ========  ==========  =================  ======
+
+Eleven ports differ by more than the tolerance, for the reasons given above:
+the two reset inputs, whose bounds ignore clock latency (+147 to +258 ps), and
+seven scan outputs, where only the netlist credits the clock buffers that the
+launching and the reference register share (-18.3 to -22.3 ps).
