@@ -316,7 +316,9 @@ In each entry macro the row is p[11:4]. For example, pointer 0x123 is bank 3,
 index 0x24, sub-bank 0, row 0x12. Head macro m (group bits 10 to 8) is
 ``u_head_table.g_head[m].u_sram.u_macro``, and the row is group bits 7 to 0.
 Banks 0 to 3 are placed in the west wing and banks 4 to 7 in the east wing
-(see Floorplan).
+(see Floorplan). *Grayling-MGT macro map*, generated from the RTL and the
+routed layout, gives each macro's placement, orientation and clock leaf
+buffer.
 
 All 24 macros are single ported with one access per cycle. Read data appears
 on ``rd_out`` one cycle after the edge that captured the address with the chip
