@@ -1,5 +1,8 @@
 include = "signoff/grayling_mgt.limits.toml"
 design = "design.json"
+# The constraint audit of the functional mode at SS ran past an hour on the closed layout, and the
+# default time-out stopped it, so every time-out is doubled.
+patience = 6
 
 [files]
 synth = "build/synth/grayling_mgt.v"
