@@ -37,7 +37,7 @@ if os.path.exists(table_path):
     with open(table_path, newline="") as handle:
         rows = list(csv.reader(handle, delimiter="\t"))
     names = [name.strip() for name in rows[0]] if rows else []
-    wanted = ["mode", "corner", "check", "slack_ps"]
+    wanted = ["mode", "corner", "check", "worst_ps"]
     if not set(wanted) <= set(names):
         fail(f"{table_path} has no header naming the columns {', '.join(wanted)}")
     columns = [names.index(name) for name in wanted]

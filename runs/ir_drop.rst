@@ -48,103 +48,48 @@ router markers are all minimum area on M5 of VSS at x = 191.0 um: one VSS M5
 piece over the head macros ends at y = 119.9 um inside the band, and the first
 version of the via loop treated it as a full-height strap and put 11 floating
 via pairs on it. They carry no current, so the drop figures stand. The change
-below checks each crossing against the strap's ends. It has not been routed
-or timed yet, so it is not in the flow; the IR row stays in the pending list
-until it is, with a route check and a power and IR run.
+that went into the flow checks each crossing against the strap's ends.
 
-Change (against commit 98599d0)
--------------------------------
+In the flow
+-----------
 
-::
+The band straps and their vias went into the power grid stage at commit
+c9eb4e1 (``M6_BAND_STRAP`` in the settings, the via loop in
+``flow/power_grid.tcl``), with vias only where a crossing lies
+within the M5 strap's ends. The feed points at the bump sites and the
+macro power of the specification (1.8 mW per entry macro, 1.0 mW per head
+macro) are as before. The layouts since then route with 0 router violations,
+and sign-off's routing and drc checks find no minimum-area or floating-via
+marker.
 
-    diff --git a/flow/config.mk b/flow/config.mk
-    index 69f913d..e4d31c8 100644
-    --- a/flow/config.mk
-    +++ b/flow/config.mk
-    @@ -67,6 +67,9 @@ export SCAN_TIE_CELL    = TIELOx1_ASAP7_75t_L
-     export RAIL_WIDTH       = 0.018
-     export M5_STRAP         = 0.12 5.4 0.3
-     export M6_STRAP         = 0.288 5.4 0.513
-    +# The band's M6 straps lie on the free tracks between the bus wires, at y = 0.08 + 0.128k from
-    +# the die's origin; the offset counts from the core's, 2.16 um up.
-    +export M6_BAND_STRAP    = 0.032 2.56 116.832
-     export M7_STRAP         = 0.544 10.8 2.0
-     export M8_STRAP         = 1.6 10.8 3.0
-     export M9_STRAP         = 1.6 10.8 3.0
-    diff --git a/flow/flow.mk b/flow/flow.mk
-    index 7676c6e..40b892c 100644
-    --- a/flow/flow.mk
-    +++ b/flow/flow.mk
-    @@ -52,8 +52,8 @@ FLOORPLAN_VARS   = DESIGN_NAME TECH_LEF CELL_LEFS MACRO_LEFS SITE CORE_UTILIZATI
-                        BAND_TRACK_STEP PT_COLUMNS PT_COLUMN_FILL EDGE_TRACK_STEP REG_PORT_CENTRE \
-                        NORTH_BAND_UNITS MACRO_ROW_UNITS HEAD_AREA_UNITS REGION_FILL_MAX LANE_UNITS LANE_FILL
-     SCAN_VARS        = SCAN_ENABLE SCAN_TIE_CELL
-    -POWER_GRID_VARS  = RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP M6_M7_CUT_PITCH \
-    -                   M8_M9_CUT_PITCH
-    +POWER_GRID_VARS  = RAIL_WIDTH M5_STRAP M6_STRAP M6_BAND_STRAP M7_STRAP M8_STRAP M9_STRAP \
-    +                   M6_M7_CUT_PITCH M8_M9_CUT_PITCH
-     TAPS_VARS        = TAP_CELL TAP_DISTANCE
-     PLACE_VARS       = TAP_CELL SLOW_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE SIGNAL_LAYERS CLOCK_LAYERS \
-                        PNR_THREADS PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_MGMT_CHAIN SCAN_MGMT_CLOCK \
-    diff --git a/flow/power_grid.tcl b/flow/power_grid.tcl
-    index 16a5a47..fc6db5a 100644
-    --- a/flow/power_grid.tcl
-    +++ b/flow/power_grid.tcl
-    @@ -16,7 +16,6 @@ lassign $::env(M5_STRAP) width pitch offset
-     add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset $offset -spacing 0.072
-     
-     # The pass-through runs on every second M6 track of the north band, so M6 straps stop below it.
-    -# The band's M5 straps reach the M6 straps under the band, and the M7 straps above cross it.
-     lassign $::env(M6_STRAP) width pitch offset
-     lassign $plan_core core_x0 core_y0 core_x1 core_y1
-     lassign [lindex $plan_region(north_band) 0] band_x0 band_y0
-    @@ -25,6 +24,12 @@ set straps [expr {int(floor(($band_y0 - $core_y0 - $offset - 2 * $width - $spaci
-     add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset -spacing $spacing \
-       -number_of_straps $straps
-     
-    +# BAND STRAPS
-    +# One track wide, on the tracks between the bus wires, they join the band's M5 straps to M7.
-    +lassign $::env(M6_BAND_STRAP) width pitch offset
-    +set straps [expr {int(floor(($core_y1 - $core_y0 - $offset - $pitch / 2 - $width) / $pitch)) + 1}]
-    +add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset -number_of_straps $straps
-    +
-     lassign $::env(M7_STRAP) width pitch offset
-     add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $offset -spacing 0.5
-     lassign $::env(M8_STRAP) width pitch offset
-    @@ -48,6 +53,36 @@ add_pdn_connect -grid macros -layers {M4 M5}
-     
-     pdngen
-     
-    +# BAND VIAS
-    +# pdngen has no via between the 0.12 um M5 straps and the one-track M6 straps: two VIA56 a crossing
-    +set block [ord::get_db_block]
-    +set dbu [$block getDbUnitsPerMicron]
-    +set via [[ord::get_db_tech] findVia VIA56]
-    +set half_pitch [expr {round(0.029 * $dbu)}]
-    +foreach net {VDD VSS} {
-    +  set swire [lindex [[$block findNet $net] getSWires] 0]
-    +  set m5 {}
-    +  set ys {}
-    +  foreach box [$swire getWires] {
-    +    if {[$box isVia]} continue
-    +    set layer [[$box getTechLayer] getName]
-    +    if {$layer eq "M5" && [$box getDY] > [$box getDX]} {
-    +      lappend m5 [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
-    +    } elseif {$layer eq "M6" && [$box getDY] == round([lindex $::env(M6_BAND_STRAP) 0] * $dbu)} {
-    +      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    +    }
-    +  }
-    +  # Some M5 pieces over the head macros end inside the band
-    +  foreach strap $m5 {
-    +    lassign $strap x y0 y1
-    +    foreach y $ys {
-    +      if {$y - $half_pitch < $y0 || $y + $half_pitch > $y1} continue
-    +      odb::dbSBox_create $swire $via [expr {$x - $half_pitch}] $y STRIPE
-    +      odb::dbSBox_create $swire $via [expr {$x + $half_pitch}] $y STRIPE
-    +    }
-    +  }
-    +}
-    +
-     # CHECK
-     check_power_grid -net VDD
-     check_power_grid -net VSS
+============================  ================  ===================  ====================
+item                          before (d7af5fa)  third run (e6e5525)  fourth run (990292d)
+============================  ================  ===================  ====================
+drop VDD                      9.11% (63.7 mV)   1.81% (12.6 mV)      1.80% (12.6 mV)
+drop VSS                      9.22% (64.6 mV)   1.89% (13.2 mV)      1.89% (13.2 mV)
+power (workload)              135.59 mW         134.88 mW            134.89 mW
+router violations             0                 0                    0
+drc violations (100 windows)  0                 0                    0
+============================  ================  ===================  ====================
+
+The third run is the whole sign-off run on the layout of commit e6e5525's
+flow, the first with the band straps, and the fourth run the whole run on the
+closed layout (see *Sign-off on the routed layout*, Closure runs). Both met
+3% on each rail, and the ir row left the pending list.
+
+Worst points and margin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst VDD point is a bank arbiter flop at (192.5, 116.9) um, at the foot
+of the band just above the head row. The worst VSS point is head macro 4 at
+(156.2, 96.2) um, which draws the specification's 1.0 mW through its M4
+supply pins and the M5 straps over it. Against the 21 mV of 3%, 8.4 mV (1.20 points) is left on
+VDD and 7.8 mV (1.11 points) on VSS. In the maps the band now reads about
+1% and the macro row 1.2 to 1.6%, so the margin is set by the head row
+rather than by the band. The chip's own drop down to the block's M9 must fit
+in that margin, as the integration notes say.
+
+Drop maps of the final run, one per rail (``make picture-drop``):
+
+.. image:: pictures/drop_VDD_990292d.png
+.. image:: pictures/drop_VSS_990292d.png

@@ -1,21 +1,76 @@
 Layout pictures
 ===============
 
-We drew four pictures of the layout of commit d7af5fa and of the whole
-sign-off run on it (SIGNOFF OPEN, IR drop open): the routed cells by unit,
-the global route congestion and the static drop of each rail. They were made
-at commit 6d6b397 from the CI build of d7af5fa, with the layout and sign-off
-folders passed as ``LAYOUT_DIR`` and ``SIGNOFF_DIR``::
+``make pictures`` draws three kinds of picture into ``build/pictures``: the
+routed cells by unit, the global route congestion and the static drop of each
+rail. ``make pictures-keep PICTURE_RUN=X`` copies them here with the run in
+their names. They were first drawn from the layout of commit d7af5fa and the
+whole sign-off run on it, with the scripts of commit 6d6b397, and then from
+the closed layout.
+
+Closed layout
+-------------
+
+The layout of commit 990292d's flow and the fourth whole sign-off run on it
+(``runs/signoff.rst``, Closure runs) were drawn with::
+
+    make picture-units picture-congestion PICTURE_RUN=990292d
+    make picture-drop PICTURE_RUN=990292d
+    make pictures-keep PICTURE_RUN=990292d
+
+.. figure:: pictures/units_990292d.png
+
+   Routed cells by unit, layout of commit 990292d. Grey cells carry no unit
+   prefix.
+
+.. figure:: pictures/congestion_990292d.png
+
+   Global route congestion on M2 to M7, layout of commit 990292d.
+
+.. figure:: pictures/drop_VDD_990292d.png
+
+   Static drop on VDD, fourth whole sign-off run.
+
+.. figure:: pictures/drop_VSS_990292d.png
+
+   Static drop on VSS, fourth whole sign-off run.
+
+=====================  ====================================================
+item                   closed layout (990292d)
+=====================  ====================================================
+cells by unit          intake 2,570, walkers 35,860, bank arbiters 5,146,
+                       bank channels 3,844, lanes 2,916, splice engine
+                       5,282, register port 1,004, pass-through 2,880,
+                       grey 34,457
+gcells above 100%      1,631 of 141,778 (1.2% of the die)
+worst gcell            118% at (158.2, 130.8) um
+drop VDD               1.80% (12.6 mV) at ``g_bank[3].u_bank_arbiter``,
+                       (192.5, 116.9) um
+drop VSS               1.89% (13.2 mV) at ``u_head_table.g_head[4]``,
+                       (156.2, 96.2) um
+=====================  ====================================================
+
+The units stand where the floorplan put them. Against the first layout the
+grey share fell from 42,545 to 34,457 cells, nearly all of it hold buffers.
+Congestion is a little lower (2,100 gcells above 100% before), and the worst
+gcells are still at the middle pass-through column. The band no longer
+stands out in either drop map: the worst points are now the band's foot over
+the head row on VDD and a head macro on VSS (see *Static IR drop in the north
+band*).
+
+First pictures (d7af5fa)
+------------------------
+
+The four pictures of the layout of commit d7af5fa and of the whole sign-off
+run on it (SIGNOFF OPEN, IR drop open) were made from the CI build of
+d7af5fa, with the layout and sign-off folders passed as ``LAYOUT_DIR`` and
+``SIGNOFF_DIR``::
 
     make pictures PICTURE_RUN=d7af5fa LAYOUT_DIR=... SIGNOFF_DIR=...
     make pictures-keep PICTURE_RUN=d7af5fa
 
-``make pictures`` writes them to ``build/pictures``, and ``pictures-keep``
-copies them here with the run in their names. They will be drawn again from
-the layout with the IR grid fix.
-
 Cells by unit
--------------
+~~~~~~~~~~~~~
 
 .. figure:: pictures/units_d7af5fa.png
 
@@ -56,7 +111,7 @@ lie along the south edge under the ``rep_`` pins. The walkers take the south
 strip and the rest of the centre.
 
 Global route congestion
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. figure:: pictures/congestion_d7af5fa.png
 
@@ -94,7 +149,7 @@ A new global route in OpenROAD on the stage's DEF took ten minutes on one
 thread and is a different route from the one the layout used.
 
 Static drop
------------
+~~~~~~~~~~~
 
 .. figure:: pictures/drop_VDD_d7af5fa.png
 
@@ -148,8 +203,6 @@ holds its closing line and the picture exists.
 Open
 ----
 
-* The pictures show the d7af5fa layout and must be drawn again from the new
-  layout, whose grid, scan order and hold repair differ.
 * The unit picture holds at most eight units, the number of the viewer's
   highlight groups. Single cells are about one pixel, so the picture shows
   where a unit lies, not its cells.

@@ -175,5 +175,69 @@ extraction: sign-off extracts in OpenROAD, the flow had extracted in the
 layout tool. The ECO and final stages now extract in OpenROAD, as sign-off
 does (commit 990292d), and the ECO stage keeps 6 ps of hold.
 
+Fourth run: the closed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of commit 990292d's flow (OpenROAD extraction in the ECO and final
+stages, three ECO rounds) was run whole with twelve jobs and ``--record``, at
+commit 4b27111. Every check that finished passed, and the constraint audit of
+the functional mode at SS was stopped by the time-out after an hour, which
+failed the four checks that read it::
+
+    SIGNOFF FAIL grayling_mgt (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
+    ERROR sdc          0 of 1 items passed, 4442 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The same audit had taken 59 minutes in the third run and about 45 in the
+clean-checkout run of d7af5fa. Two drc runs with other seeds and the view
+checks ran beside it, and the netlist has about 1,000 more cells. The
+configuration now sets ``patience = 6``, and the four checks were run again
+alone with ``--record`` (see below).
+
+=====================  ===============  ===============  ===============
+item                   second run       third run        fourth run
+                       (d7af5fa)        (e6e5525)        (990292d)
+=====================  ===============  ===============  ===============
+setup func SS          +29.6 ps         +33.4 ps         +38.4 ps
+setup func TT / FF     +196.5 / +286.0  +200.1 / +289.8  +203.2 / +291.6
+hold func SS           +11.7 ps         +16.8 ps         +26.6 ps
+hold func TT           +8.4 ps          +10.5 ps         +15.5 ps
+hold func FF           +0.1 ps          +4.3 ps          +6.1 ps
+hold shift SS / FF     +11.7 / +0.1     +16.8 / +4.3     +26.6 / +6.1
+setup shift SS         +4.80 ns         +4.80 ns         +4.81 ns
+electrical             pass             26 slew, 3 load  pass
+ir drop VDD / VSS      9.11% / 9.22%    1.81% / 1.89%    1.80% / 1.89%
+drc beyond stock       0                0                0
+router violations      0                0                0
+placed cells           101,991          92,935           93,959
+power                  135.59 mW        134.88 mW        134.89 mW
+=====================  ===============  ===============  ===============
+
+Hold is now at least +6.1 ps at SS and FF in both modes, the margin that the
+integration notes leave to the chip's flat timing, and setup is positive at
+every corner.
+
+The flow's final report now reads the same slack as sign-off to 0.1 ps at
+every mode and corner but one (table below). Setup of the functional mode at
+FF reads 25.4 ps lower in the flow. Its worst path is a ``rep_data`` output,
+whose budget counts from a reference register near the mean clock arrival.
+The flow loads all three corners in one session, where that register is
+chosen once for all scenes, while sign-off chooses it in each corner's own
+session. Timed alone at FF with the same SPEF, the flow's netlist gives
++275.1 ps. The final report must time each corner in a session of its own to
+close this, which is not yet done.
+
+DRC sample
+~~~~~~~~~~
+
+The drc check reads 100 of the die's 496 windows, drawn by a seed. On the
+final GDS (SHA-256 ``167e4e03``) it ran in the fourth run with the default
+seed and alone with ``--seed 2`` and ``--seed 3``, each with its own
+``--out``. Each passed with 0 markers beyond the stock classes (91,682,
+91,392 and 92,269 stock markers). Together they read 218 different windows,
+44% of the die. ``make record-drc`` lists every window:
+
+.. include:: drc_windows.rst
+
 .. include:: signoff_paths.rst
 .. include:: signoff_timing.rst
