@@ -1,9 +1,9 @@
 Grayling-MGT integration notes
 ==============================
 
-Grayling-MGT is hardened once, as a flat block of 308 x 154 um core with 24
-SRAM macros, and the traffic manager places it twice, one copy per ingress
-pipe. These notes give what chip integration needs to place, connect, clock,
+Grayling-MGT is hardened once, as a flat block with a die of 304.02 x
+152.01 um (core 295.38 x 147.69 um) and 24 SRAM macros, and the traffic
+manager places it twice, one copy per ingress pipe. These notes give what chip integration needs to place, connect, clock,
 reset, test and power it. Ports, registers and transfer rules are specified in
 *Grayling-MGT interface*.
 
@@ -67,11 +67,51 @@ and the reference register share. Input slack agrees within 3 ps.
 Placement and ports
 -------------------
 
-The die is 304.02 x 152.01 um and the core 295.38 x 147.69 um, long side
-east-west. If the block is mirrored about
-its north-south axis, ``pt_in`` and ``pt_out`` face the other way.
+The outline is a 2:1 rectangle, long side east-west, with every signal pin
+on the die edge. The descriptor, register, scan, clock and reset pins are on
+the north edge, the replication lanes on the south edge, ``pt_in`` on the west
+edge and ``pt_out`` on the east edge, each at the same heights as its partner.
+If the block is mirrored about its north-south axis, ``pt_in`` and ``pt_out``
+face the other way.
 
 .. include:: integration_pins.rst
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - ``clk``
+     - 355 ps, 0
+     - 355 ps, 0
+   * - ``rep_credit``, ``rep_valid``, ``rep_data``
+     - ``clk``
+     - 445 ps, 0
+     - 445 ps, 0
+   * - ``pt_in``, ``pt_out``
+     - ``clk``
+     - 400 ps, 0
+     - 400 ps, 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``mgmt_clk``
+     - 1.8 ns, 0
+     - 1.8 ns, 0
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in functional mode
+     - ``clk`` (``scan_in[15]``: ``mgmt_clk``)
+     - 30% of the period, 0
+     - 30% of the period, 0
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in shift mode
+     - ``scan_clk``
+     - 3.0 ns, 0
+     - 3.0 ns, 0
 
 Budgets count from the mean clock arrival at the block's port registers, with
 minimum delays of 0, inputs driven by ``BUFx4_ASAP7_75t_L`` and 10 fF on every
@@ -88,7 +128,43 @@ Clocks and resets
   the block needs no phase relation between them.
 - The block's clock insertion delay is in its Liberty view. The chip must
   deliver ``clk`` so that its registers at the ``desc_``, ``rep_`` and ``pt_``
-  ports meet the budgets above against that delay.
+  ports meet the budgets above against that delay. The clock report of the
+  final layout (``make check-clocks`` on ``final.odb``, placement-estimated
+  wires) gives:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock, corner
+       - mean insertion
+       - spread over all registers
+       - port registers from the mean
+     * - ``clk`` SS
+       - 280.1 ps
+       - 252.9 to 305.5 ps
+       - within 19.3 ps
+     * - ``clk`` TT
+       - 207.5 ps
+       - 189.6 to 229.0 ps
+       - within 14.7 ps
+     * - ``clk`` FF
+       - 166.8 ps
+       - 152.2 to 188.1 ps
+       - within 16.5 ps
+     * - ``mgmt_clk`` SS
+       - 282.9 ps
+       - 281.8 to 283.9 ps
+       - within 1.0 ps
+     * - ``mgmt_clk`` FF
+       - 165.0 ps
+       - 163.0 to 166.2 ps
+       - within 2.0 ps
+
+- The block keeps at least 6 ps of hold slack at SS and FF in both modes
+  (+6.1 ps at FF and +26.6 ps at SS in the whole sign-off run on the
+  closed layout). A flat timing of the chip reads hold inside a block
+  4 to 6 ps worse than the block alone, so that margin is for the chip's
+  flat timing and must not be spent on the block's own paths.
 - ``rst_n`` and ``mgmt_rst_n`` are active low and asynchronous at the pin,
   and are synchronised inside the block. Both clocks must run while either
   reset is asserted.
@@ -109,14 +185,23 @@ Clocks and resets
 Scan
 ----
 
-- 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced within 5%.
-  The chain lengths are in the README's results table.
-- Shift runs at 100 MHz with ``scan_en`` high and the tester's shift clock on
-  both ``clk`` and ``mgmt_clk``. Chain 15 starts with the management-domain
-  flops and crosses to the core tree through a lockup latch.
-- ``scan_en`` must be 0 in functional mode. While it is high the clock gates
-  are open and the SRAM chip enables are held low, and the macros keep their
-  contents.
+- 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, of 1,070 or 1,071
+  flops each. Every scan flop has only an inverting output, so a chain of odd
+  length inverts its data.
+- Shift runs at 100 MHz with ``scan_en`` high, both resets held high and the
+  tester's shift clock on both ``clk`` and ``mgmt_clk``. Chain 15 starts with
+  the 335 management-domain flops and crosses to the core tree through a
+  lockup latch (``scan_lockup_15``), open while the management clock is low.
+- ``scan_en`` is timed to ``clk`` with 30% of the period in functional mode
+  and to the shift clock with 3.0 ns in shift mode. It drives every clock
+  gate's test enable and holds the SRAM chip enables low, so the macros keep
+  their contents through shift and capture.
+- A shift sequence: hold ``rst_n`` and ``mgmt_rst_n`` high, raise ``scan_en``
+  at least one shift period before the first shift edge, shift the longest
+  chain's length plus one, then lower ``scan_en`` for the capture edge.
+- The chains are ordered by clock leaf after the clock tree, so the order is
+  the layout's own. It is in ``build/layout/scan_chains_cts.tsv`` of the
+  layout that built the views.
 - The macros are not covered by scan, and the block has no memory test of
   its own.
 
@@ -127,14 +212,21 @@ Power
 - The supply pins are the M9 straps of the block's M8 and M9 mesh (VDD and
   VSS). M8 and M9 carry power only, and signals stay on M1 to M7, so no layer
   over the block is free for chip routing.
-- The IR limit of 3% per rail is shared between the levels, because their
-  drops add. The block's share is the specification's 3% per rail at this
-  level, analysed with each rail fed at the chip's bump sites over the block
-  (about 50 um apart). The chip level must budget its own drop (bumps,
-  package and its own grid down to the block's M9) on top of that.
-- The macros alone take 36.8 mW at full load (1.8 mW per entry macro and
-  1.0 mW per head macro). The block's power and IR drop from the workload run
-  are in the README's results table.
+- The IR analysis feeds each rail at the chip's bump sites over the block:
+  VDD bumps on a 50 um grid at x = 27 + 50i and y = 26 + 50j um from the
+  die's origin, VSS bumps on the same grid 25 um further north, each a 16 um
+  pad that feeds every M9 strap of its rail under it. A chip whose bumps
+  stand elsewhere must analyse the block again with its own.
+- At the workload's activity, with 1.8 mW added per entry macro and 1.0 mW
+  per head macro, the static drop is 1.80% (12.6 mV) on VDD and 1.89%
+  (13.2 mV) on VSS. The limit of 3% per rail is shared between the levels,
+  because their drops add, and the chip must budget its own drop (bumps,
+  package and grid down to the block's M9) in the 1.1 to 1.2 points left.
+- Macro power enters the figures in two ways. The power check takes the
+  kit's typical Liberty figure for the macros (112.6 mW of the block's
+  134.9 mW at the workload, an estimate). The IR analysis adds the
+  specification's full-load figure on top of that at each macro's supply
+  pins (16 x 1.8 mW and 8 x 1.0 mW, 36.8 mW in all).
 
 
 Two copies
@@ -143,9 +235,32 @@ Two copies
 Both copies are the same views, placed once per ingress pipe. Each has its
 own descriptor, lane and register ports, and each pair of resets may be driven
 separately. The two copies can share ``clk`` and ``mgmt_clk``. Their ID
-registers read the same. Each copy's pass-through bus carries whatever
-neighbouring unit the chip routes through it, and its three flop stages must
-be counted in that unit's path.
+registers read the same.
+
+The pass-through bus lets the copies abut along their west and east edges:
+``pt_out`` of the western copy and ``pt_in`` of the eastern copy stand at the
+same heights on M4 and M6, so the chip joins them with straight wires. Each
+copy adds three flop stages on ``clk`` to the bus, which must be counted in
+the path of the unit that uses it. The two budgets of 400 ps are each the
+outside share of an 888 ps cycle and do not add up to an abutment, so the
+chip must time the joined path through both copies' models or netlists. The
+last flop stage stands at 0.9 of the width and the first at 0.1, so the
+joined path is one short flop-to-flop hop across the common edge.
+
+
+Known limitations
+-----------------
+
+- The SRAM views are the kit's typical-only fakeram models, derated by 10%
+  at every corner, and the GDS holds the macros as their LEF pins only. Every
+  figure that involves a macro path is an estimate.
+- 148 registers of the register port and the splice engine have a common
+  load enable but no clock gate, as the RTL was frozen before the gating check
+  named them (run record *Own checks*, section Clock gating).
+- The timing models leave out the crossing bounds and read the reset bounds
+  about one insertion delay late, so resets and crossings must be timed on
+  the netlist.
+- The macros have no memory test, and scan does not reach them.
 
 
 Status
