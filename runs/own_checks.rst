@@ -249,3 +249,30 @@ Not covered by this check:
   gate under a name already listed passes unnoticed.
 * The gates' test enable is not traced to ``scan_en``. The shift run of
   ``check-scan-shift`` would fail on a gate that stays closed in shift mode.
+
+Closed layout
+-------------
+
+``make checks`` ran on the closed layout (commit 990292d's flow) at commit
+4b27111, 3 min 10 s in all, and every run passed:
+
+======================  =====  ==========================
+check                   time   netlist
+======================  =====  ==========================
+check-reset-x           15 s   synthesized
+check-reset-x           18 s   ``final.v``
+check-scan-shift        40 s   ``final.v``
+check-pass-through      11 s   ``final.v``
+check-chains            12 s   ``final.v``
+check-clock-gating      10 s   synthesized
+check-clock-gating      15 s   ``final.v``
+check-clock-gating-bad  36 s   ``final.v``
+check-slvt              7 s    ``final.def``
+check-utilisation       2 s    ``1_floorplan.def``
+======================  =====  ==========================
+
+The chains are now ordered again after the clock tree, so the chain check
+and the scan shift read the tree stage's table, ``scan_chains_cts.tsv``. The
+16 chains keep 1,070 or 1,071 flops each. The SLVT share is 12.48% of the
+93,959 logic cells (10.86% of all instances), and the clock gating counts are
+those of the table above, since the RTL is unchanged.
