@@ -219,13 +219,17 @@ every corner.
 
 The flow's final report now reads the same slack as sign-off to 0.1 ps at
 every mode and corner but one (table below). Setup of the functional mode at
-FF reads 25.4 ps lower in the flow. Its worst path is a ``rep_data`` output,
-whose budget counts from a reference register near the mean clock arrival.
-The flow loads all three corners in one session, where that register is
-chosen once for all scenes, while sign-off chooses it in each corner's own
-session. Timed alone at FF with the same SPEF, the flow's netlist gives
-+275.1 ps. The final report must time each corner in a session of its own to
-close this, which is not yet done.
+FF reads 25.4 ps lower in the flow. Its worst path is the ``rep_data[225]``
+output, whose budget counts from a reference register near the mean clock
+arrival. Sign-off takes ``u_pass_through.middle_stage[127]`` as that
+register at FF, and the flow a walker register
+(``u_walker_pool.g_walker[47].u_walker.pending[0]``), so the budget moves with
+the difference of their arrivals. Timed in a session with the fast corner
+alone, the flow's netlist still gives +275.1 ps (SDC read before the SPEF)
+and +271.0 ps (after it), so loading one corner a session does not by itself
+close the gap. Why the two sessions choose different registers is not yet
+found, and the flow's FF setup figure stays 25 ps pessimistic on output
+ports until it is.
 
 DRC sample
 ~~~~~~~~~~

@@ -67,10 +67,10 @@ Open:
 
 - The whole run has not passed in one piece: its constraint audit ran past the
   time-out (see above).
-- The flow's final report reads setup at FF 25.4 ps below sign-off, because
-  it times all corners in one session and the port budgets' reference
-  register is chosen once for all of them (runs/signoff.rst). Every other
-  mode and corner agrees to 0.1 ps.
+- The flow's final report reads setup at FF 25.4 ps below sign-off: the
+  output budgets count from another reference register than sign-off's, for
+  a reason not yet found (runs/signoff.rst). Every other mode and corner
+  agrees to 0.1 ps.
 - 148 registers of the register port and the splice engine have a common load
   enable but no clock gate; the RTL was frozen before the gating check named
   them.
