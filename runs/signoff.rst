@@ -231,6 +231,24 @@ close the gap. Why the two sessions choose different registers is not yet
 found, and the flow's FF setup figure stays 25 ps pessimistic on output
 ports until it is.
 
+Constraint audit, alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``patience = 6``, the four checks that read the constraint audit were
+run alone on the same layout, at commit 8fc10ba, with ``--only
+clocks,sdc,constrained,exceptions --record`` and their own ``--out``. All
+four passed. The audit of the functional mode at SS took 74 minutes, and the
+run 79 minutes (4,745 s), beside the clean-checkout run below::
+
+    PASS  exceptions   3 of 3 items passed, 4737 s
+    PASS  clocks       13 of 13 items passed, 4738 s
+    PASS  constrained  19 of 19 items passed, 4738 s
+    PASS  sdc          23 of 23 items passed, 4742 s
+    SIGNOFF PARTIAL grayling_mgt (not signed off): 4 passed; not applicable: record; not run: ...
+
+Its four figures (74,046 timed endpoints, 12 exceptions over 317 endpoints,
+longest bound 0.888 ns) joined the fourth run's in ``runs/signoff.csv``.
+
 DRC sample
 ~~~~~~~~~~
 
