@@ -16,3 +16,4 @@ eco_trial_margin10,2026-12-20,e6e5525,ECO,0.031,0.000,0.0112,0,0,,,ECO stage on 
 eco_trial_limits,2026-12-20,09d77a5,ECO,0.031,0.000,0.0076,0,0,,,ECO stage repairing 38 slew and load misses: 35 buffers and 70 nets; see ECO stage
 route_w48_openroad_rc,2026-12-21,09d77a5,detailed route,0.037,0.000,0.0071,0,0,,,slew repair after hold repair at global route; flow extraction read FF hold 7.1 ps where sign-off's read 3.2 ps; see Sign-off (third run)
 closure,2026-12-21,990292d,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,OpenROAD extraction in the ECO and final stages; ECO 3 rounds; IR 1.80% VDD 1.89% VSS; 7613 hold buffers; constraint audit stopped by the time-out; see Sign-off (fourth run)
+clean_release,2026-12-21,2e2e964,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make signoff --release from a clean clone: 28 checks pass; record failed on the 4 audit figures missing from runs/signoff.csv at that commit; views rebuilt equal; see Sign-off

@@ -249,6 +249,30 @@ run 79 minutes (4,745 s), beside the clean-checkout run below::
 Its four figures (74,046 timed endpoints, 12 exceptions over 317 endpoints,
 longest bound 0.888 ns) joined the fourth run's in ``runs/signoff.csv``.
 
+Clean checkout with the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone at commit 2e2e964
+rebuilt the design from synthesis through the ECO stage to GDS and the views,
+ran the whole command and then the routed-design gate, the clock report and
+the own checks. It took 109 minutes (6,525 s), beside the audit run above and
+a CI run::
+
+    PASS  rebuilt      5 of 5 items passed, 11 s
+    PASS  sdc          23 of 23 items passed, 4529 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL grayling_mgt (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
+
+Every check of the design passed, the audit this time within the longer
+time-out. The rebuilt layout and all its views are equal to the committed
+ones, manifest hashes of the GDS, DEF, SPEF and netlist included. The record
+check failed because the fourth run, stopped in its audit, had written no
+audit figures; the audit run above added them at commit 5ac93bd, after this
+clone. The other 18 figures lie within 2% of the record. Lock is not
+applicable in a clone that has no lock folder beside it. A clean-checkout run
+at a commit with the full record is the one left to do.
+
 DRC sample
 ~~~~~~~~~~
 

@@ -21,20 +21,32 @@ are grey.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `9f8d8ac`.
-The closed layout was built by the flow of commit `990292d` (the views name
-`dffd031`, whose final report only adds the typical corner; the DEF is the
-same, SHA-256 `4d1e4489`). The fourth whole sign-off run on it, at commit
-`4b27111` with twelve jobs and `--record`, passed every check that finished,
-and its constraint audit of the functional mode at SS was stopped by the
-time-out after an hour:
+The design is **not signed off yet**: every check has passed on the closed
+layout, but not yet in one whole run. The RTL is frozen at commit `9f8d8ac`. The closed layout was built
+by the flow of commit `990292d`; the views name `dffd031`, whose final report
+only adds the typical corner to the same layout (DEF SHA-256 `4d1e4489`).
 
-    SIGNOFF FAIL grayling_mgt (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
+- `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at commit
+  `2e2e964` rebuilt the design from synthesis to GDS and every hand-off view
+  (each equal to the committed ones and the manifest) and gave:
 
-The time-outs are doubled since (`patience = 6`), and `signoff/pending` is
-empty. @CLEAN@
+      SIGNOFF FAIL grayling_mgt (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
 
-Figures are from the fourth run unless the last column says otherwise.
+  The record check failed only because `runs/signoff.csv` at that commit
+  lacked the four audit figures, which were added at `5ac93bd`. Its other 18
+  figures agreed. The routed-design gate, the clock report and the own
+  checks passed after it. Lock is not applicable in a clone without the
+  lock folder beside it.
+
+- The fourth whole run on the same layout, at commit `4b27111` with
+  `--record`, passed every check but the four that read the constraint
+  audit, which its one-hour time-out stopped. With the time-outs doubled
+  (`patience = 6`) those four passed alone at commit `8fc10ba`, also with
+  `--record` (runs/signoff.rst).
+- `.ci/run` in a clean checkout at commit `e29a6a4` passed its 14 steps in
+  59 minutes.
+
+`signoff/pending` is empty. Figures are from the fourth run unless the last column says otherwise.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -65,8 +77,9 @@ hold repair load, scan chains, the pass-through and the outline.
 
 Open:
 
-- The whole run has not passed in one piece: its constraint audit ran past the
-  time-out (see above).
+- One whole run that passes: `make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout of the present commit, whose `runs/signoff.csv` holds every
+  recorded figure.
 - The flow's final report reads setup at FF 25.4 ps below sign-off: the
   output budgets count from another reference register than sign-off's, for
   a reason not yet found (runs/signoff.rst). Every other mode and corner
@@ -89,9 +102,10 @@ Release 1.0 is the block at the layout of commit `990292d`, with its views:
 | measured latency and rate | runs/performance.rst | `make performance performance-record` |
 
 `make views-check` builds the views again and compares them with the
-committed ones and the manifest. The release is not made yet: it needs a
-whole run with `--release` that passes with nothing open, and `make signoff`
-from a clean checkout with SIGNOFF PASS. @RELEASE@
+committed ones and the manifest. The release is not made yet: it needs
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout to pass with
+nothing open. The run at `2e2e964` failed only on the record figures that
+were missing then (see Status).
 
 ## Repository
 
