@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/final_timing.mk
 include flow/views.mk
 include flow/docs.mk
 include flow/records.mk
@@ -46,7 +47,7 @@ signoff: gds views
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = model-test cases-check signoff-quick mutants place check-floorplan early-placed \
-           equiv-placed final route-check goals equiv-final check-clocks checks
+           equiv-placed final final-timing-parallel route-check goals equiv-final check-clocks checks
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
