@@ -10,10 +10,12 @@ route_w48_first,2026-12-20,49f671f,detailed route,0.022,0.000,0.010,0,16,,,macro
 route_w48,2026-12-20,49f671f,detailed route,0.043,0.000,0.007,0,0,14590.2,98147,0.96 um macro gap; extracted SS setup and FF hold; see Routing
 route_w48_shift_first,2026-12-20,e2ea86c,detailed route,0.040,0.000,0.002,0,0,,,management root delayed to the core tree; shift scenes repaired; scan_en slew 403 ps with its case lifted; see Shift mode
 route_w48_shift,2026-12-20,e2ea86c,detailed route,0.026,0.000,0.001,0,0,14892.7,101991,scan_en repaired with its case lifted (285.8 ps); 694 port buffers; shift hold +12.0 ps SS; see Shift mode
-ir_band_trial,2026-12-20,98599d0,detailed route,0.033,0.000,0.0064,0,22,,,M6 band straps joining M5 to M7: IR 1.76% VDD 1.90% VSS; 22 M5 min-area markers from floating vias, not in the flow yet; see Static IR drop in the north band
+ir_band_trial,2026-12-20,98599d0,detailed route,0.033,0.000,0.0064,0,22,,,M6 band straps joining M5 to M7: IR 1.76% VDD 1.90% VSS; 22 M5 min-area markers from floating vias; not in the flow yet; see Static IR drop in the north band
 closure_first,2026-12-20,e6e5525,sign-off,0.033,0.000,0.0043,0,0,13974.9,92935,band straps in the flow; scan order after the tree; delay cells for hold; IR 1.81% VDD 1.89% VSS; electrical failed on 26 delay cells at macro inputs; 11794+4259 -> 2788+3815 hold cells inserted; see Sign-off (third run)
 eco_trial_margin10,2026-12-20,e6e5525,ECO,0.031,0.000,0.0112,0,0,,,ECO stage on a copy of the routed layout with a 10 ps hold margin: 905 cells and 1671 nets rerouted clean; see ECO stage
 eco_trial_limits,2026-12-20,09d77a5,ECO,0.031,0.000,0.0076,0,0,,,ECO stage repairing 38 slew and load misses: 35 buffers and 70 nets; see ECO stage
 route_w48_openroad_rc,2026-12-21,09d77a5,detailed route,0.037,0.000,0.0071,0,0,,,slew repair after hold repair at global route; flow extraction read FF hold 7.1 ps where sign-off's read 3.2 ps; see Sign-off (third run)
 closure,2026-12-21,990292d,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,OpenROAD extraction in the ECO and final stages; ECO 3 rounds; IR 1.80% VDD 1.89% VSS; 7613 hold buffers; constraint audit stopped by the time-out; see Sign-off (fourth run)
 clean_release,2026-12-21,2e2e964,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make signoff --release from a clean clone: 28 checks pass; record failed on the 4 audit figures missing from runs/signoff.csv at that commit; views rebuilt equal; see Sign-off
+release,2026-12-21,73a89f7,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make signoff --release from a clean clone beside the lock: SIGNOFF PASS with 30 passed and nothing open; layout and views rebuilt equal; all 23 record figures agree; see Sign-off (release run)
+final_timing,2026-12-21,9d0dc7e,final timing,0.038,0.000,0.0061,,,,,make final-timing on the closed layout: one OpenROAD session a mode and corner with the parasitics read first; all 12 worst slacks within 0.1 ps of sign-off (func FF setup +291.6 ps where the final stage read +266.2); see Sign-off

@@ -217,19 +217,42 @@ Hold is now at least +6.1 ps at SS and FF in both modes, the margin that the
 integration notes leave to the chip's flat timing, and setup is positive at
 every corner.
 
-The flow's final report now reads the same slack as sign-off to 0.1 ps at
-every mode and corner but one (table below). Setup of the functional mode at
-FF reads 25.4 ps lower in the flow. Its worst path is the ``rep_data[225]``
-output, whose budget counts from a reference register near the mean clock
-arrival. Sign-off takes ``u_pass_through.middle_stage[127]`` as that
-register at FF, and the flow a walker register
-(``u_walker_pool.g_walker[47].u_walker.pending[0]``), so the budget moves with
-the difference of their arrivals. Timed in a session with the fast corner
-alone, the flow's netlist still gives +275.1 ps (SDC read before the SPEF)
-and +271.0 ps (after it), so loading one corner a session does not by itself
-close the gap. Why the two sessions choose different registers is not yet
-found, and the flow's FF setup figure stays 25 ps pessimistic on output
-ports until it is.
+The flow's final stage read the same slack as sign-off to 0.1 ps at every
+mode and corner but one. Setup of the functional mode at FF read 25.4 ps
+lower there. Its worst path is the ``rep_data[225]`` output, whose budget
+counts from a reference register near the mean clock arrival. Sign-off takes
+``u_pass_through.middle_stage[127]`` as that register at FF, and the final
+stage took a walker register
+(``u_walker_pool.g_walker[47].u_walker.pending[0]``).
+
+Cause, found by timing the final layout in single sessions with the fast
+corner alone (commit 73a89f7's layout, DEF SHA-256 ``4d1e4489``):
+
+=====================================================  ==================  ===============
+session                                                rep_data[225] ref   func FF setup
+=====================================================  ==================  ===============
+final stage, three corners, layout tool                walker register     +266.2 ps
+layout tool, fast corner, SDC before the SPEF          walker register     +275.1 ps
+layout tool, fast corner, SPEF before the SDC          splice register     +271.0 ps
+OpenROAD, fast corner, SDC before the SPEF             walker register     +287.7 ps
+OpenROAD, fast corner, SPEF before the SDC             middle_stage[127]   +291.6 ps
+sign-off                                               middle_stage[127]   +291.6 ps
+=====================================================  ==================  ===============
+
+Two things differ. The reference register is chosen when the constraints are
+read, from the clock arrivals of that moment, so the parasitics must be read
+first, as sign-off does. And the layout tool's timer counts the reference
+register at its early arrival with reconvergence credit, where OpenROAD and
+sign-off count its late arrival. ``make final-timing`` now times each mode and
+corner of the final layout in an OpenROAD session of its own with the
+parasitics read first. In shift mode it first read the lockup latch and macro
+input paths as untimed (shift FF hold +9.8 ps against sign-off's +6.1 ps): the
+kit's clock gate views make the gated clock's falling arc conditional on
+``(ENA) + (!ENA * SE)``, which the timer leaves unknown with ``scan_en`` held
+at 1, so no falling edge passed a clock gate. The sessions read copies of the
+sequential Liberty files without that condition (``flow/gate_arcs.py``).
+All twelve figures now agree with sign-off within 0.1 ps (table below); the
+final stage's own table stays beside them.
 
 Constraint audit, alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,8 +293,43 @@ ones, manifest hashes of the GDS, DEF, SPEF and netlist included. The record
 check failed because the fourth run, stopped in its audit, had written no
 audit figures; the audit run above added them at commit 5ac93bd, after this
 clone. The other 18 figures lie within 2% of the record. Lock is not
-applicable in a clone that has no lock folder beside it. A clean-checkout run
-at a commit with the full record is the one left to do.
+applicable in a clone that has no lock folder beside it. The run was made
+again at commit 73a89f7, whose record holds every figure (next section).
+
+Release run from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone at commit 73a89f7,
+beside the project's lock folder, with an empty home folder, rebuilt the
+design from synthesis through the ECO stage to GDS and the views (about 33
+minutes), ran the whole command with the release bars (85 minutes) and then
+the routed-design gate, the clock report and the own checks, all with exit 0::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 16 s
+    PASS  slack        36 of 36 items passed, 1153 s
+    PASS  ir           2 of 2 items passed, 2767 s
+    PASS  sdc          23 of 23 items passed, 5091 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rebuilt layout equals the closed one (DEF SHA-256 ``4d1e4489``), and
+every view equals the committed ones and the manifest. All 23 recorded
+figures lie within 2% of ``runs/signoff.csv``; the slack, IR drop, power and
+cell figures are those of the fourth run to the last digit (setup func SS
++38.4 ps, hold func FF +6.1 ps, IR 1.89%, 134.89 mW, 93,959 placed cells).
+The four checks that are not applicable have nothing to judge: the
+configuration freezes nothing, the kit has no antenna rules, no macro is a
+hardened block, and no fault is listed. ``signoff/pending`` is empty. The
+worst paths and the flow-against-sign-off table below are taken from this
+run.
+
+The commits after 73a89f7 add ``make final-timing`` (its scripts, its make
+include and its CI step), the record generator's new column, the tools notes
+and these records. None of them is a file that the layout stages or the
+sign-off configuration read, and the layout commit of the views stays
+``dffd031``.
 
 DRC sample
 ~~~~~~~~~~

@@ -21,32 +21,27 @@ are grey.
 
 ## Status
 
-The design is **not signed off yet**: every check has passed on the closed
-layout, but not yet in one whole run. The RTL is frozen at commit `9f8d8ac`. The closed layout was built
-by the flow of commit `990292d`; the views name `dffd031`, whose final report
-only adds the typical corner to the same layout (DEF SHA-256 `4d1e4489`).
+The design is **signed off** at release 1.0. The RTL is frozen at commit
+`9f8d8ac`. The closed layout was built by the flow of commit `990292d`; the
+views name `dffd031`, whose final report only adds the typical corner to the
+same layout (DEF SHA-256 `4d1e4489`).
 
 - `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at commit
-  `2e2e964` rebuilt the design from synthesis to GDS and every hand-off view
+  `73a89f7` rebuilt the design from synthesis to GDS and every hand-off view
   (each equal to the committed ones and the manifest) and gave:
 
-      SIGNOFF FAIL grayling_mgt (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
+      SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
 
-  The record check failed only because `runs/signoff.csv` at that commit
-  lacked the four audit figures, which were added at `5ac93bd`. Its other 18
-  figures agreed. The routed-design gate, the clock report and the own
-  checks passed after it. Lock is not applicable in a clone without the
-  lock folder beside it.
-
-- The fourth whole run on the same layout, at commit `4b27111` with
-  `--record`, passed every check but the four that read the constraint
-  audit, which its one-hour time-out stopped. With the time-outs doubled
-  (`patience = 6`) those four passed alone at commit `8fc10ba`, also with
-  `--record` (runs/signoff.rst).
+  All 23 recorded figures agreed with `runs/signoff.csv`, written by the
+  fourth whole run (`--record`, commit `4b27111`) and the constraint audit
+  run (`--record`, commit `8fc10ba`) on the same layout. The routed-design
+  gate, the clock report and the own checks passed after it. The commits
+  since add the final timing sessions and records; they change no file that
+  the layout or the sign-off run reads (runs/signoff.rst).
 - `.ci/run` in a clean checkout at commit `e29a6a4` passed its 14 steps in
-  59 minutes.
+  59 minutes; the CI that landed `73a89f7` passed in 43 minutes.
 
-`signoff/pending` is empty. Figures are from the fourth run unless the last column says otherwise.
+`signoff/pending` is empty. Figures are from the fourth run unless the last column says otherwise; the release run gave the same slack, IR, power and cell figures to the last digit.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -73,20 +68,18 @@ only adds the typical corner to the same layout (DEF SHA-256 `4d1e4489`).
 Closed: function, latency and rate, walker count, coverage and mutants,
 setup and hold in both modes at every corner with 6 ps of hold kept for the
 chip, electrical, clocks, routing, DRC on three samples, LVS, static IR drop,
-hold repair load, scan chains, the pass-through and the outline.
+hold repair load, scan chains, the pass-through, the outline, and the flow's
+final timing against sign-off (all twelve mode and corner figures within
+0.1 ps, `make final-timing`; runs/signoff.rst).
 
 Open:
 
-- One whole run that passes: `make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout of the present commit, whose `runs/signoff.csv` holds every
-  recorded figure.
-- The flow's final report reads setup at FF 25.4 ps below sign-off: the
-  output budgets count from another reference register than sign-off's, for
-  a reason not yet found (runs/signoff.rst). Every other mode and corner
-  agrees to 0.1 ps.
 - 148 registers of the register port and the splice engine have a common load
   enable but no clock gate; the RTL was frozen before the gating check named
   them.
+- Hold at FF has 1.1 ps beyond the +5 ps kept for the chip's flat timing.
+- The drc check reads a sample: three seeds covered 218 of the die's 496
+  windows.
 
 ## Release 1.0
 
@@ -102,10 +95,10 @@ Release 1.0 is the block at the layout of commit `990292d`, with its views:
 | measured latency and rate | runs/performance.rst | `make performance performance-record` |
 
 `make views-check` builds the views again and compares them with the
-committed ones and the manifest. The release is not made yet: it needs
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout to pass with
-nothing open. The run at `2e2e964` failed only on the record figures that
-were missing then (see Status).
+committed ones and the manifest. The release run is the clean-checkout run
+above: `make signoff SIGNOFF_FLAGS=--release` at commit `73a89f7`, SIGNOFF
+PASS with nothing open, every view rebuilt equal. What stays open is listed
+under Status.
 
 ## Repository
 
@@ -135,7 +128,7 @@ The test command is `make ci` (what `.ci/run` calls).
 
 | command | result |
 |---|---|
-| `make ci` | model tests, case check, sign-off of lock, design and bench, mutants, the flow through detailed routing and the ECO stage, the floorplan check, early sign-off on the placed design, the routed-design gate, the goals on the final layout, equivalence of the placed and final netlists, the clock report and the own checks |
+| `make ci` | model tests, case check, sign-off of lock, design and bench, mutants, the flow through detailed routing and the ECO stage, the final timing sessions, the floorplan check, early sign-off on the placed design, the routed-design gate, the goals on the final layout, equivalence of the placed and final netlists, the clock report and the own checks |
 | `make bench` | every testbench run in Verilator |
 | `make synth`, `make place`, `make eco`, `make gds` | synthesis, layout through placement, through the ECO stage on the routed layout, through GDS |
 | `make goals` | the outline and bench goals of the locked limits on the final layout |
@@ -148,5 +141,6 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make check-abstract`, `make check-model-timing` | the abstract against the DEF; port slack through the models against the netlist at SS and FF |
 | `make check-views-bad` | each view check on spoiled inputs, which must fail |
 | `make pictures`, `make pictures-keep PICTURE_RUN=X` | pictures of the routed cells by unit, the global route congestion and the static drop of each rail, in build/pictures, and their copies in runs/pictures |
+| `make final-timing` | the final layout timed one mode and corner a session as sign-off times it, into build/layout/reports/final_timing.tsv |
 | `make records` | the worst paths, the flow against sign-off and the hold buffer census of the newest layout and sign-off run, for runs/; `make record-drc` lists the drc windows of several runs |
 | `make signoff` | the layout to GDS and the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), then the routed-design gate, clock report and own checks |
