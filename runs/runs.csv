@@ -19,3 +19,5 @@ closure,2026-12-21,990292d,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,OpenROA
 clean_release,2026-12-21,2e2e964,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make signoff --release from a clean clone: 28 checks pass; record failed on the 4 audit figures missing from runs/signoff.csv at that commit; views rebuilt equal; see Sign-off
 release,2026-12-21,73a89f7,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make signoff --release from a clean clone beside the lock: SIGNOFF PASS with 30 passed and nothing open; layout and views rebuilt equal; all 23 record figures agree; see Sign-off (release run)
 final_timing,2026-12-21,9d0dc7e,final timing,0.038,0.000,0.0061,,,,,make final-timing on the closed layout: one OpenROAD session a mode and corner with the parasitics read first; all 12 worst slacks within 0.1 ps of sign-off (func FF setup +291.6 ps where the final stage read +266.2); see Sign-off
+release_head,2026-12-21,077024b,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make signoff --release from a clean clone at the commit with make final-timing: SIGNOFF PASS with 30 passed; same figures as at 73a89f7; see Sign-off (release run)
+ci_dry_run,2026-12-21,e5c04df,CI,,,,,,,,.ci/run in a clean clone with an empty home: 15 steps passed in 61 minutes with the final timing sessions

@@ -331,6 +331,20 @@ and these records. None of them is a file that the layout stages or the
 sign-off configuration read, and the layout commit of the views stays
 ``dffd031``.
 
+The same command in a fresh clone at commit 077024b, which holds all of
+them, gave the same verdict, with the same 23 figures and the same slack,
+IR drop, power and cell count (flow about 23 minutes, sign-off 63 minutes,
+with a CI run beside its first half)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 10 s
+    PASS  sdc          23 of 23 items passed, 3746 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The routed-design gate, the clock report and the own checks after it passed
+too (exit 0).
+
 DRC sample
 ~~~~~~~~~~
 

@@ -27,19 +27,19 @@ views name `dffd031`, whose final report only adds the typical corner to the
 same layout (DEF SHA-256 `4d1e4489`).
 
 - `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at commit
-  `73a89f7` rebuilt the design from synthesis to GDS and every hand-off view
+  `077024b` rebuilt the design from synthesis to GDS and every hand-off view
   (each equal to the committed ones and the manifest) and gave:
 
       SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
 
-  All 23 recorded figures agreed with `runs/signoff.csv`, written by the
-  fourth whole run (`--record`, commit `4b27111`) and the constraint audit
-  run (`--record`, commit `8fc10ba`) on the same layout. The routed-design
-  gate, the clock report and the own checks passed after it. The commits
-  since add the final timing sessions and records; they change no file that
-  the layout or the sign-off run reads (runs/signoff.rst).
-- `.ci/run` in a clean checkout at commit `e29a6a4` passed its 14 steps in
-  59 minutes; the CI that landed `73a89f7` passed in 43 minutes.
+  The same run at commit `73a89f7` gave the same verdict and figures. All 23
+  recorded figures agreed with `runs/signoff.csv`, written by the fourth whole
+  run (`--record`, commit `4b27111`) and the constraint audit run
+  (`--record`, commit `8fc10ba`) on the same layout. The routed-design gate,
+  the clock report and the own checks passed after each run. The commits
+  after `077024b` change only the README and runs/ (runs/signoff.rst).
+- `.ci/run` in a clean checkout at commit `e5c04df` passed its 15 steps in
+  61 minutes, the final timing sessions included.
 
 `signoff/pending` is empty. Figures are from the fourth run unless the last column says otherwise; the release run gave the same slack, IR, power and cell figures to the last digit.
 
@@ -96,7 +96,7 @@ Release 1.0 is the block at the layout of commit `990292d`, with its views:
 
 `make views-check` builds the views again and compares them with the
 committed ones and the manifest. The release run is the clean-checkout run
-above: `make signoff SIGNOFF_FLAGS=--release` at commit `73a89f7`, SIGNOFF
+above: `make signoff SIGNOFF_FLAGS=--release` at commit `077024b`, SIGNOFF
 PASS with nothing open, every view rebuilt equal. What stays open is listed
 under Status.
 
