@@ -1,13 +1,13 @@
 Grayling-MGT design review
 ==========================
 
-Before any design work the plan was checked in independent readings that worked
-from the requirements and the plan alone. Each reading hunted one kind of fault
-across the whole design: faults in ordinary operation, faults at limits, errors
-and mode changes, and faults in the budgets. Nothing was run. Concrete cases
-were worked through the plan step by step, the area, pin and timing budgets
-were recomputed, and a fault was recorded only when a failing case showed it.
-The plan was then fixed. A second reading of the plan against the requirements,
+Before any design work we checked the plan in independent readings, each made
+from the requirements and the plan alone. In each reading we looked for one
+kind of fault across the whole design: faults in ordinary operation, faults at
+limits, errors and mode changes, and faults in the budgets. We ran nothing. We
+worked concrete cases through the plan step by step, recomputed the area, pin
+and timing budgets, and recorded a fault only when a failing case showed it. We
+then fixed the plan. A second reading of the plan against the requirements,
 also without running anything, gave S1 to S4 (the command handshake across
 resets, credits across a core reset and dropped descriptors).
 
@@ -79,8 +79,8 @@ or would fail a sign-off check.
        walker count, and 3-entry chains cap the rate at 3 because one
        descriptor is taken per cycle.
      - minor
-     - None in the design. The specification states the workload that the
-       rate target applies to (many groups, chains of at least 4 entries,
+     - No change to the design. The specification now states the workload that
+       the rate target applies to (many groups, chains of at least 4 entries,
        round trip within the credit count) and reports the single-group
        figure.
      - test=workload, test=lanes (single-group figure)
@@ -89,8 +89,8 @@ or would fail a sign-off check.
        credit round trip. At 16 cycles the lanes give 3.76 copies a cycle and
        at 20 cycles 3.05.
      - minor
-     - Reset value 32, and the specification states the round trip that it
-       covers (28 cycles).
+     - We raised the reset value to 32, and the specification states the round
+       trip that it covers (28 cycles).
      - test=workload
    * - R8
      - After an odd number of commands both toggles are 1. A core reset sets
@@ -101,7 +101,7 @@ or would fail a sign-off check.
      - serious
      - Each reset crosses into the other domain as a level, each side returns
        its toggle to 0 on the other side's reset, and a command cut by a core
-       reset ends as aborted. The admission rule was later changed by S1 and
+       reset ends as aborted. We later changed the admission rule for S1 and
        S4.
      - test=handshake, model checking
    * - R9
@@ -144,18 +144,18 @@ or would fail a sign-off check.
        below the wings stay nearly empty, and H3 (SEC-DED and up to 230 um of
        wire) comes to about 770 ps.
      - serious
-     - The macro row goes directly under a 32 um band, the walker region
-       takes everything below it, regions are sized from the first
-       synthesis's area per module, and SEC-DED moves into H2 (about 700 ps)
-       so that H3 is transport only.
+     - The plan now puts the macro row directly under a 32 um band and gives
+       the walker region everything below it. We size the regions from the
+       first synthesis's area per module and move SEC-DED into H2 (about
+       700 ps), so that H3 is transport only.
      - first placement (run record)
    * - R14
      - The macro halo narrows a 14 um channel to about 10 um of row, and the
        tap step places no taps in rows under 14 um, so the 30 um tap rule
        fails in every channel.
      - minor
-     - A script places a tap in every channel row segment, and the floorplan
-       check counts them.
+     - We place a tap in every channel row segment with a script, and the
+       floorplan check counts them.
      - early sign-off on the placed design, floorplan check
    * - R15
      - A macro clock pin of 25 fF, about 50 flops' worth, added to a leaf
@@ -169,8 +169,8 @@ or would fail a sign-off check.
      - The head stage (head macro output, 26-bit SEC-DED and the write into a
        walker context) comes to about 870 ps of the 888 ps period.
      - minor
-     - The predecessor lookup moves a cycle earlier, and a central head
-       return register ends the head stage. The context is written one edge
+     - We moved the predecessor lookup a cycle earlier and added a central head
+       return register to end the head stage. The context is written one edge
        later together with the first arbiter output, and the first copy stays
        at 8 cycles.
      - test=latency, first placement (run record)
@@ -178,7 +178,7 @@ or would fail a sign-off check.
      - Fed along every M9 strap, the IR analysis shows under 1% on any grid
        and says nothing about this one.
      - minor
-     - Each rail is fed at the chip's bump sites over the block.
+     - We feed each rail at the chip's bump sites over the block.
      - IR analysis with bump sources (not run yet)
    * - S1
      - A management reset lands halfway through a 2,000-cycle insert walk. The

@@ -1,11 +1,11 @@
 Grayling-MGT integration notes
 ==============================
 
-Grayling-MGT is hardened once, as a flat block with a die of 304.02 x
-152.01 um (core 295.38 x 147.69 um) and 24 SRAM macros, and the traffic
-manager places it twice, one copy per ingress pipe. These notes give what chip integration needs to place, connect, clock,
-reset, test and power it. Ports, registers and transfer rules are specified in
-*Grayling-MGT interface*.
+We harden Grayling-MGT once, as a flat block with a die of 304.02 x 152.01 um
+(core 295.38 x 147.69 um) and 24 SRAM macros, and the traffic manager places it
+twice, one copy per ingress pipe. These notes give what chip integration needs
+to place, connect, clock, reset, test and power it. Ports, registers and
+transfer rules are specified in *Grayling-MGT interface*.
 
 
 Views
@@ -40,11 +40,11 @@ layout's commit.
      - One file per mode: ``func`` (``clk`` and ``mgmt_clk``) and ``shift``
        (``scan_clk`` on both clock ports).
 
-The SRAM timing view of the kit is typical only and is derated by 10%, so
-Liberty figures that include a macro path are estimates. The models are
-written from an SDC without the input driving cell, because a model would
-count it into every arc, and they leave out path exceptions with ``-through``
-or ``-to`` (the crossing bounds), which can only make them tighter.
+The SRAM timing view of the kit is typical only, and we derate it by 10%, so
+Liberty figures that include a macro path are estimates. We write the models
+from an SDC without the input driving cell, because a model would count it into
+every arc, and we leave out path exceptions with ``-through`` or ``-to`` (the
+crossing bounds), which can only make them tighter.
 
 The chip must use the models as follows.
 
@@ -199,9 +199,9 @@ Scan
 - A shift sequence: hold ``rst_n`` and ``mgmt_rst_n`` high, raise ``scan_en``
   at least one shift period before the first shift edge, shift the longest
   chain's length plus one, then lower ``scan_en`` for the capture edge.
-- The chains are ordered by clock leaf after the clock tree, so the order is
-  the layout's own. It is in ``build/layout/scan_chains_cts.tsv`` of the
-  layout that built the views.
+- We order the chains by clock leaf after the clock tree, so the order is the
+  layout's own. It is in ``build/layout/scan_chains_cts.tsv`` of the layout
+  that built the views.
 - The macros are not covered by scan, and the block has no memory test of
   its own.
 
@@ -212,7 +212,7 @@ Power
 - The supply pins are the M9 straps of the block's M8 and M9 mesh (VDD and
   VSS). M8 and M9 carry power only, and signals stay on M1 to M7, so no layer
   over the block is free for chip routing.
-- The IR analysis feeds each rail at the chip's bump sites over the block:
+- In the IR analysis we feed each rail at the chip's bump sites over the block:
   VDD bumps on a 50 um grid at x = 27 + 50i and y = 26 + 50j um from the
   die's origin, VSS bumps on the same grid 25 um further north, each a 16 um
   pad that feeds every M9 strap of its rail under it. A chip whose bumps
@@ -255,8 +255,8 @@ Known limitations
   at every corner, and the GDS holds the macros as their LEF pins only. Every
   figure that involves a macro path is an estimate.
 - 148 registers of the register port and the splice engine have a common
-  load enable but no clock gate, as the RTL was frozen before the gating check
-  named them (run record *Own checks*, section Clock gating).
+  load enable but no clock gate, because we froze the RTL before the gating
+  check named them (run record *Own checks*, section Clock gating).
 - The timing models leave out the crossing bounds and read the reset bounds
   about one insertion delay late, so resets and crossings must be timed on
   the netlist.

@@ -51,12 +51,12 @@ Common pieces are the SEC-DED encoders and decoders (``secded64_encode``,
 and ``reset_sync``. Every clock gate, synchroniser and SRAM macro sits behind a
 wrapper (``clock_gate``, ``sync_2ff``, ``sram_256x64``, ``sram_256x32``).
 
-The walker count ``WALKERS`` sets the area. The plan set 40, and the design is
-correct for any value from 16 to 48. The first synthesis gave 62,117 cells at
-40 walkers and about 1,370 cells for each further walker, so the planned
-85,000 cells would need about 57. The design is built with 48, the largest
-legal value, which gives 72,567 cells. At 48 walkers the walkers ask for about
-ten reads a cycle, and the sustained rate is bound by the four lanes.
+The walker count ``WALKERS`` sets the area. We planned 40 walkers, and the
+design is correct for any value from 16 to 48. The first synthesis gave 62,117
+cells at 40 walkers and about 1,370 cells for each further walker, so the
+planned 85,000 cells would need about 57. We build the design with 48, the
+largest legal value, which gives 72,567 cells. At 48 walkers the walkers ask
+for about ten reads a cycle, and the sustained rate is bound by the four lanes.
 
 
 Pipeline
@@ -120,8 +120,8 @@ request) is exactly five cycles. Consecutive copies of a lone packet leave its
 lane five cycles apart. The first copy is sampled eight edges after
 acceptance, one cycle inside the specification's limit of nine.
 
-The head return register was added because of review finding R16. In the
-first design the head word went from the macro through the select, the 26-bit
+We added the head return register because of review finding R16. In our first
+design the head word went from the macro through the select, the 26-bit
 correction and into one of 40 walker contexts in a single cycle, about 870 ps
 of the 888 ps period. With the register, the head stage ends at a single
 central register, and the fan-out to the contexts moves into the next cycle.
@@ -230,10 +230,10 @@ Memories
      - 8
      - 2,048 heads, 256 per macro
 
-The new memory release no longer offers the 256x128 shape that the eight banks
-were first planned on, so each logical bank is built from two 256x64 macros
-split on the low bit of the bank index (pointer bit 3). Sub-bank 0 holds the
-even indexes of its bank and sub-bank 1 the odd ones. The bank count, hop and
+The new memory release no longer offers the 256x128 shape that we first planned
+the eight banks on, so we build each logical bank from two 256x64 macros split
+on the low bit of the bank index (pointer bit 3). Sub-bank 0 holds the even
+indexes of its bank and sub-bank 1 the odd ones. The bank count, hop and
 first-copy latency are unchanged. The cost is the sub-bank select in H2 and
 twice as many macros for the return path to collect from.
 
@@ -326,10 +326,10 @@ enable high, and stays there while the chip enable is low. A write stores the
 whole word (there is no mask). A write cycle also returns the old word, which
 nothing uses. The wrapper holds the chip enable low while ``scan_en`` is high.
 
-The project's simulation models of both macros (``rtl/models``) write the
+We simulate both macros with our own models (``rtl/models``), which write the
 word plainly, because the kit's model ORs the new word into the old one. The
-kit's timing view is typical only and is derated by 10% in sign-off.
-Figures that rest on it are estimates.
+kit's timing view is typical only, and we derate it by 10% in sign-off. Figures
+that rest on it are estimates.
 
 
 Walkers
@@ -358,7 +358,7 @@ In H4 each walker does the following, in this order.
 
 A walker issues its next read only at an edge where its entry register frees,
 and only if the entry was not the last. The read becomes pending at that edge
-with the entry's next pointer. This is the fix of review finding R1, where a
+with the entry's next pointer. This is our fix for review finding R1, where a
 read issued while the pending slot was full let the returning entry overwrite
 one that was still waiting. After the last entry the walker is finished once
 its pending slot is empty.
@@ -380,8 +380,8 @@ walker with the lowest index.
 
 A descriptor whose head is empty (valid 0) or uncorrectable is dropped and
 counted. Its walker sends nothing and is finished at once, but it retires by
-the normal rule, after its predecessor. The first design freed such a walker
-at once, which second-review case S3 showed to break same-group order (see
+the normal rule, after its predecessor. Our first design freed such a walker at
+once, which second-review case S3 showed to break same-group order (see
 Ordering).
 
 A walk that would read a 4,097th entry ends there, counted, without further
@@ -638,7 +638,7 @@ management reset was seen during the command, the result is dropped and
 ``ack_toggle`` returns to 0 instead. An idle core that sees ``mgmt_down``
 returns ``ack_toggle`` to 0.
 
-The first handshake design held the command in the management domain and
+Our first handshake design held the command in the management domain and
 admitted a new one when both toggles read 0. Two cases broke it. A management
 reset in the middle of a 2,000-cycle insert walk cleared the arguments that the
 core was still using, and left both toggles at 0 while the core was busy, so
@@ -668,9 +668,8 @@ Three further rules close races between the synchronisers.
   ``ack_toggle``, so the management side never sees a completion while core
   busy still reads high.
 
-The review's finding R8 and these cases are exercised with each reset at each
-phase of the handshake, followed by a command in the first cycle after the
-reset.
+We exercise review finding R8 and these cases with each reset at each phase of
+the handshake, followed by a command in the first cycle after the reset.
 
 
 Clocks and resets
@@ -728,10 +727,10 @@ Scan
 ----
 
 The block has full scan in 16 chains, balanced within 5%, shifted at 100 MHz.
-Flops are replaced by ``SDFH*`` scan flops by a database script after the
-floorplan, and the chains are stitched by location after global placement.
-The management-domain flops stand at the head of chain 15, followed by a
-lockup latch where the chain crosses to the core tree.
+We replace the flops with ``SDFH*`` scan flops by a database script after the
+floorplan, and stitch the chains by location after global placement. The
+management-domain flops stand at the head of chain 15, followed by a lockup
+latch where the chain crosses to the core tree.
 
 In shift mode both clock ports carry the tester's shift clock, and the shift
 constraints define one clock, ``scan_clk``, of 10 ns on both ports, so the
@@ -761,21 +760,21 @@ Core size
 ~~~~~~~~~
 
 The core is a 2:1 rectangle, long side east-west, sized at 57% utilisation
-(standard cells and macros over core area). The first estimate was 13,000 um2
-of cells for about 85,000 cells, and the macros take 14,045 um2
+(standard cells and macros over core area). We first estimated 13,000 um2 of
+cells for about 85,000 cells, and the macros take 14,045 um2
 (16 x 16.72 x 42.0 um and 8 x 8.36 x 42.0 um). The 27,045 um2 at 57% need
-47,447 um2, which as a 2:1 rectangle is 308 x 154 um (47,432 um2, 57.0%). Each
-region is then sized from the area per module of the first synthesis, not from
+47,447 um2, which as a 2:1 rectangle is 308 x 154 um (47,432 um2, 57.0%). We
+then size each region from the area per module of the first synthesis, not from
 the global figure.
 
 As built, synthesis at 48 walkers gave 10,825 um2 of cells, so the core is
 (10,825 + 14,045) / 0.57 = 43,632 um2, or 295.38 x 147.69 um (547 rows). The
 die adds 2.16 um north and south and 4.32 um east and west, 304.02 x 152.01 um,
 so it is 2:1 as well. The band is 32.4 um, the walker strip below the wings
-28.3 um, and 0.96 um separates the two macro rows and the head row from the
-wings, because macros that touched broke M4 spacing at their pin edges. The
-table below keeps the plan's sizes; the placed areas per region are in the run
-records.
+28.3 um, and we leave a gap of 0.96 um between the two macro rows and between
+the head row and each wing, because macros that touched broke M4 spacing at
+their pin edges. The table below keeps the plan's sizes, and the run records
+give the placed areas per region.
 
 Regions
 ~~~~~~~
@@ -856,7 +855,7 @@ Taps
 
 The macro halo cuts each 14 um bank channel to about 10 um of row, and the tap
 step gives no tap to rows under 14 um, which would break the specification's
-30 um tap distance. A script places a tap in each row segment of the
+30 um tap distance. We place a tap with a script in each row segment of the
 channels, in the bank pairs and between the head pairs, about 155 rows per
 42 um channel, and the floorplan check counts them (review R14).
 
@@ -872,8 +871,8 @@ Power grid
 The specification's static IR limit is 3% per rail. At the typical corner's
 0.7 V that is 21 mV. The macros add 16 x 1.8 mW + 8 x 1.0 mW = 36.8 mW at full
 load, about 53 mA. The standard-cell power comes from the workload run and is
-to be entered from runs/ (see the README's results table). The IR analysis
-feeds each rail at the chip's bump sites over the block, about 50 um apart
+to be entered from runs/ (see the README's results table). In the IR analysis
+we feed each rail at the chip's bump sites over the block, about 50 um apart
 (about six by three sites over the core), not along every M9 strap, because a
 feed along all straps shows under 1% on any grid and says little about it
 (review R17).
@@ -883,7 +882,7 @@ Clock trees
 
 - The core tree is rooted at the ``clk`` pin in the middle of the north edge
   and balanced over the flops of all four port interfaces.
-- The SRAM clock pins are taken off the macro tree and hung on the register
+- We take the SRAM clock pins off the macro tree and hang them on the register
   tree after clock tree synthesis, to clock each macro with its neighbours.
   Each SRAM pair gets its own leaf buffer from its neighbours' tree node,
   before timing repair, because a macro clock pin (25 fF) loads as much as
@@ -897,9 +896,9 @@ Budgets
 -------
 
 At SS, 0.63 V and 100 C, the 888 ps period less 27 ps of setup uncertainty and
-5% OCV leaves room for about 25 gate levels. The three stages with the least
-margin were estimated as follows. Placed timing replaces these estimates, and
-its figures are to be entered from runs/.
+5% OCV leaves room for about 25 gate levels. We estimated the three stages with
+the least margin as follows. Placed timing replaces these estimates, and its
+figures are to be entered from runs/.
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +912,7 @@ its figures are to be entered from runs/.
        with setup, uncertainty and OCV.
    * - H3 return
      - Transport and capture only, about 470 ps over the farthest 340 um.
-       SEC-DED moved into H2 to make this so (review R13).
+       We moved SEC-DED into H2 to make this so (review R13).
    * - head stage
      - The same macro timing, an 8:1 select (two mux levels more than the
        sub-bank select) and a 32-bit SEC-DED decoder (one XOR level fewer than
@@ -965,9 +964,9 @@ measured figures are to be entered from runs/ (see the README's results table).
 Verification
 ------------
 
-A Python reference model (``model/``) is written from this specification
-before the RTL. The self-checking testbench is written from the specification,
-independently of the RTL, and compares the copies, results and counters with
+We write a Python reference model (``model/``) from this specification before
+the RTL. We also write the self-checking testbench from the specification,
+independently of the RTL, and it compares the copies, results and counters with
 the model.
 
 .. list-table::
@@ -1004,28 +1003,28 @@ the model.
    * - test=random
      - Random traffic, commands and credit timing against the model.
 
-The same runs are repeated on the synthesised and final netlists. Coverage
-(lines and branches) and mutants are judged by the sign-off command. The
-project's own scripts simulate a scan shift through every chain and check, in a
-four-state simulation, that no control output is unknown after reset.
+We repeat the same runs on the synthesised and final netlists. Coverage (lines
+and branches) and mutants are judged by the sign-off command. Our own scripts
+simulate a scan shift through every chain and check, in a four-state
+simulation, that no control output is unknown after reset.
 
-The protocol between the splice engine and in-flight walks (write order,
-deferred free, head reads in flight, head booking) and the walkers' same-group
-links (reservation, in-order retirement, retire pulses against reused slots)
-are model-checked in Murphi at the smallest size at which requests collide.
-One model is of the messages, in which a message that a state does not expect
-is an error. The other follows the pipeline cycle by cycle, with three walkers
-of one group, the intake, one bank, one lane with credits and the
-deferred-free queue, and only the stalls and bypasses that this specification
-states. They check ownership, data, order and deadlock, each counterexample
-becomes a directed test, and ``make model`` runs them outside CI.
+We model-check in Murphi, at the smallest size at which requests collide, the
+protocol between the splice engine and in-flight walks (write order, deferred
+free, head reads in flight, head booking) and the walkers' same-group links
+(reservation, in-order retirement, retire pulses against reused slots). One
+model is of the messages, in which a message that a state does not expect is an
+error. The other follows the pipeline cycle by cycle, with three walkers of one
+group, the intake, one bank, one lane with credits and the deferred-free queue,
+and only the stalls and bypasses that this specification states. They check
+ownership, data, order and deadlock. We turn each counterexample into a
+directed test, and ``make model`` runs them outside CI.
 
 Model checking results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Two Murphi models are run by ``make model`` (about four and a half minutes on
-four threads). Each is checked in two scopes, because neither finished inside
-five minutes at the size of the plan.
+``make model`` runs two Murphi models (about four and a half minutes on four
+threads). We check each in two scopes, because neither finished inside five
+minutes at the size of the plan.
 
 .. list-table::
    :header-rows: 1

@@ -1,17 +1,16 @@
 Clock tree
 ==========
 
-The clock trees were built on the placed 48-walker design, the SRAM pairs were
-hung back on the core tree, and setup and hold were repaired at the SS and FF
-corners in one session. Clock wires are estimated on M5, the tree uses BUFx12f,
-BUFx8 and BUFx4, and the SDC is read again with the tree built before repair.
-Four runs of the stage decided its settings. Each took under a minute at 8
-threads.
+We built the clock trees on the placed 48-walker design, hung the SRAM pairs
+back on the core tree, and repaired setup and hold at the SS and FF corners in
+one session. Clock wires are estimated on M5, the tree uses BUFx12f, BUFx8 and
+BUFx4, and the SDC is read again with the tree built before repair. We chose
+the stage's settings over four runs of it, each under a minute at 8 threads.
 
 Macro leaf buffers
 ------------------
 
-The 24 macro clock pins are taken off ``clk`` before the tree is built. Each
+We take the 24 macro clock pins off ``clk`` before the tree is built. Each
 macro is paired with the macro whose clock pin is nearest, which gives the two
 sub-banks of each bank and the four facing head pairs, and each pair gets its
 own buffer driven from the input of the nearest leaf buffer of the core tree.
@@ -21,24 +20,24 @@ sit high in the tree, so head macros 2 and 3 landed on a node that reaches a
 gate 140 ps before the flops, and the macro latencies spread from 129 to
 337 ps against 262 to 311 ps at the flops. The bank 2 buffer was also pushed
 43 um out of its fenced channel by legalisation, which left 71 ps of wire at
-the macro pin and 46 ps of hold to fix on every write data input. The flow
-now takes only buffers that drive flops outside any clock gate, and a macro
-buffer whose place lies in a fence joins that fence's group.
+the macro pin and 46 ps of hold to fix on every write data input. We now take
+only buffers that drive flops outside any clock gate, and a macro buffer whose
+place lies in a fence joins that fence's group.
 
 Clock slew
 ----------
 
-The next run met timing but failed the project's own clock report::
+The next run met timing but failed our own clock report::
 
     clk       clock slew at typical   67.3 ps, limit  60.0 ps  FAIL g_bank[3].u_bank_arbiter.macro_wdata[57]$_DFF_P_/CLK
 
 That flop stood at (64, 125) while its leaf buffer stood at (104, 72). Setup
 repair after the tree moves cells along late paths, and the tree builder had
-clustered the seven flops behind that clock gate over 95 um. The flow now locks
-registers, clock gates and tree buffers through repair, unlocks them after
-legalisation, and bounds a sink cluster to 40 um with a 50 ps slew aim. The
-macro leaf buffer went from BUFx6f to BUFx12f, because the worst pin was then a
-macro clock pin at exactly 60.0 ps.
+clustered the seven flops behind that clock gate over 95 um. We now lock
+registers, clock gates and tree buffers through repair, unlock them after
+legalisation, and bound a sink cluster to 40 um with a 50 ps slew aim. We
+changed the macro leaf buffer from BUFx6f to BUFx12f, because the worst pin was
+then a macro clock pin at exactly 60.0 ps.
 
 Hold
 ----
@@ -51,9 +50,9 @@ whose clock comes 20 to 40 ps later, and a direct QN to SI wire has no delay to
 cover that. The worst miss was the first flop of chain 5 (-76 ps at SS), whose
 ``scan_in`` budget counts from the mean arrival while the flop is clocked
 58 ps after it. A tighter skew limit (20 ps) changed nothing, since the tree
-skew stayed at 47 ps, and a 5 ps hold margin saved only 1,200 buffers, so the
-margin was kept at 10 ps. Ordering each chain by clock gate after the tree
-would remove most of these buffers and is not done yet.
+skew stayed at 47 ps, and a 5 ps hold margin saved only 1,200 buffers, so we
+kept the margin at 10 ps. Ordering each chain by clock gate after the tree
+would remove most of these buffers, and we have not done it yet.
 
 Results
 -------
@@ -82,5 +81,5 @@ hold buffers           10,623          11,286
 setup at SS            +25.9 ps        +15.4 ps
 =====================  ==============  ==============
 
-The clock report was seen to fail on a bad input: with a port bar of 1 ps and
-a slew limit of 1 ps it listed seven failing checks and stopped make.
+We saw the clock report fail on a bad input: with a port bar of 1 ps and a slew
+limit of 1 ps it listed seven failing checks and stopped make.

@@ -22,7 +22,7 @@ three (``ECO_ROUNDS``). A layout with no miss passes through unchanged.
 Trial runs
 ----------
 
-Both trials ran the stage on a copy of the routed database of commit
+In both trials we ran the stage on a copy of the routed database of commit
 ``e6e5525``'s flow, the layout of the first whole sign-off run below, with
 8 threads.
 
@@ -38,14 +38,14 @@ hold FF after (flow)               +11.2 ps            +7.6 ps
 pins over slew or load, after      not counted         0
 =================================  ==================  ==================
 
-The first trial raised the hold margin to 10 ps to make the stage work on a
-layout that met the real margin, and showed that the repair and the
+In the first trial we raised the hold margin to 10 ps to make the stage work on
+a layout that met the real margin. It showed that the repair and the
 incremental routing close cleanly: 905 delay cells and buffers, all routed
-without a marker. The second trial ran the stage as committed on the same
-layout after its whole sign-off run had failed electrical on 26 delay cells
-in front of entry macro inputs (see *Sign-off on the routed layout*). The
-flow counted 38 pins over a limit at SS and FF, and one round of slew repair
-added 35 buffers and cleared all of them without touching hold.
+without a marker. In the second trial we ran the stage as committed on the same
+layout, after its whole sign-off run had failed electrical on 26 delay cells in
+front of entry macro inputs (see *Sign-off on the routed layout*). The flow
+counted 38 pins over a limit at SS and FF, and one round of slew repair added
+35 buffers and cleared all of them without touching hold.
 
 In the flow
 -----------

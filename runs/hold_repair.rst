@@ -2,7 +2,7 @@ Hold repair
 ===========
 
 Hold repair runs after the clock tree and again after global routing, and
-names each buffer it adds ``hold`` and a number. These buffers are counted by
+names each buffer it adds ``hold`` and a number. We count these buffers by
 where their chain ends, so that a change to the repair or to the scan chain
 order can be judged class by class and not only by the total.
 ``make record-hold`` writes the count from ``final.v`` and ``final.def`` of a
@@ -11,8 +11,8 @@ layout (``flow/hold_census.py``).
 Before
 ------
 
-The layout of commit d7af5fa's flow, the one that the clean-checkout sign-off
-run read, was counted in the build folder it was made in, with::
+We counted the layout of commit d7af5fa's flow, the one that the clean-checkout
+sign-off run read, in the build folder it was made in, with::
 
     make record-hold LAYOUT_DIR=CHECKOUT/build/layout HOLD_CENSUS=runs/hold_census_d7af5fa.rst \
       RECORD_LAYOUT="the layout of commit d7af5fa's flow, built from a clean checkout"
@@ -34,10 +34,11 @@ serve macro inputs, where the macros' timing view asks for 50 ps of hold (see
 Changes
 -------
 
-Three changes act on the classes above, all in the flow of commit 990292d:
+We made three changes that act on the classes above, all in the flow of commit
+990292d:
 
-- **Scan order after the tree.** Once the clock tree stands, each chain is
-  ordered again leaf by leaf (``flow/scan_reorder.tcl`` and
+- **Scan order after the tree.** Once the clock tree stands, we order each
+  chain again leaf by leaf (``flow/scan_reorder.tcl`` and
   ``flow/scan_reorder.py``). A chain keeps its flops, so the 16 chains stay
   within 0.09% of each other, and each segment keeps its first and last flop,
   so the scan ports, the lockup latch of chain 15 and the tails outside the
@@ -48,10 +49,9 @@ Three changes act on the classes above, all in the flow of commit 990292d:
   counted 4,965 links to a later leaf as stitched and 2,090 after the new
   order, for 121 mm of link wire instead of 30 mm.
 - **Delay cells.** The platform's don't-use list bars every ``xp`` cell, the
-  kit's delay cells among them. Hold repair may now use HB1xp67 to HB4xp67,
-  and they are barred again around every other repair. One delay cell gives
-  a macro input most of the 50 ps of hold that took three or four BUFx2
-  before.
+  kit's delay cells among them. We now let hold repair use HB1xp67 to HB4xp67
+  and bar them again around every other repair. One delay cell gives a macro
+  input most of the 50 ps of hold that took three or four BUFx2 before.
 - **Slew after hold.** Global routing repairs slew and load once more after
   hold repair, and the ECO stage repairs slew, load and hold on the extracted
   layout (see *ECO stage on the routed layout*). That stage added 734 cells

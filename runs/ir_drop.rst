@@ -18,18 +18,18 @@ pass-through bus, so the band's 0.12 um M5 straps carry its current up to
 33 um down to the first M6 strap.
 
 M5 and M7 both run north-south, and the grid generator places no via between
-parallel straps, so they cannot be joined directly. Instead, the band gets
+parallel straps, so they cannot be joined directly. Instead, we give the band
 one-track (0.032 um) M6 straps on the free tracks between the bus wires, at
 y = 0.08 + 0.128k um: 12 a net, VSS and VDD 1.28 um apart, 24 of the band's
 253 free M6 tracks. The generator joins them to M7 with the existing cut pitch
 but has no via rule for a 0.12 um M5 strap crossing a 0.032 um M6 strap, so
-the grid script places two kit VIA56 cuts at each such crossing.
+our grid script places two kit VIA56 cuts at each such crossing.
 
 Trial
 -----
 
-The change was built in a separate checkout from the grid stage to GDS and
-timed with the power and IR checks alone (about 24 minutes a run):
+We built the change in a separate checkout from the grid stage to GDS and timed
+it with the power and IR checks alone (about 24 minutes a run):
 
 =======================  ===================  ===================
 item                     before               after
@@ -53,7 +53,7 @@ that went into the flow checks each crossing against the strap's ends.
 In the flow
 -----------
 
-The band straps and their vias went into the power grid stage at commit
+We put the band straps and their vias into the power grid stage at commit
 c9eb4e1 (``M6_BAND_STRAP`` in the settings, the via loop in
 ``flow/power_grid.tcl``), with vias only where a crossing lies
 within the M5 strap's ends. The feed points at the bump sites and the
@@ -75,7 +75,7 @@ drc violations (100 windows)  0                 0                    0
 The third run is the whole sign-off run on the layout of commit e6e5525's
 flow, the first with the band straps, and the fourth run the whole run on the
 closed layout (see *Sign-off on the routed layout*, Closure runs). Both met
-3% on each rail, and the ir row left the pending list.
+3% on each rail, and we removed the ir row from the pending list.
 
 Worst points and margin
 ~~~~~~~~~~~~~~~~~~~~~~~

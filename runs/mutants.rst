@@ -4,8 +4,8 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and the testbench must catch at least 26 and 14 of them. The
 first run on the 48-walker RTL, with the bench at commit 95ab6cc, caught 27
-and 12, which failed the control bar. Each survivor was worked through from
-the specification to see whether anything at the ports changes.
+and 12, which failed the control bar. We worked each survivor through from the
+specification to see whether anything at the ports changes.
 
 Tests added
 -----------
@@ -28,7 +28,7 @@ Survivors left
 --------------
 
 The final run at commit cdd9f30 caught 28 of 30 and 16 of 20. The six
-survivors change nothing at the ports, for these reasons, and stay as
+survivors change nothing at the ports, for these reasons, and we leave them as
 survivors (the bars allow for them):
 
 - Return register clock gate enabled outside reset. It only loads the

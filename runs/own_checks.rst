@@ -7,8 +7,8 @@ pass-through's three stages, and the Vt, utilisation and chain balance
 targets. ``make checks`` runs them all on the newest netlist and DEF under
 ``build/layout`` (or those given as ``CHECK_NETLIST``, ``CHECK_DEF``,
 ``CHECK_FLOORPLAN_DEF`` and ``CHECK_SCAN_TABLE``), and each has a target of its
-own. These runs were made in a work tree at commit 49f671f to which the check
-scripts had been added. The RTL is unchanged since 9f8d8ac, from which the
+own. We made these runs in a work tree at commit 49f671f to which we had added
+the check scripts. The RTL is unchanged since 9f8d8ac, from which the
 synthesized netlist (72,567 cells) was built. The layout files are those of a
 rebuild made in the same work tree with the clock tree and routing stages
 then being added: ``placed.v`` and ``scan_chains.tsv`` from 18:37 and
@@ -54,9 +54,9 @@ What each check does
   57% to within half a point.
 
 The simulations use cell models written at run time under ``build/checks``
-from the kit's Liberty (functions, flops, latches and clock gates), with the
-project's own fakeram models and clock gate model. A netlist cell that neither
-provides fails the run.
+from the kit's Liberty (functions, flops, latches and clock gates), with our
+own fakeram models and clock gate model. A netlist cell that neither provides
+fails the run.
 
 Results
 -------
@@ -96,9 +96,9 @@ check.
 Shown to fail
 -------------
 
-Each check was run on copies, outside the repository, of the synthesized
-netlist and of the 18:01 placement build, in which one or two connections of a
-netlist or a few lines of a DEF were changed.
+We ran each check on copies, outside the repository, of the synthesized netlist
+and of the 18:01 placement build, in which we had changed one or two
+connections of a netlist or a few lines of a DEF.
 
 ==================  ==========================================  ==========================================
 check               copy                                        what it reported
@@ -127,12 +127,12 @@ table or DEF.
 Not covered
 -----------
 
-* The final files were checked as the rebuild left them, before its stages
-  were committed. ``make checks`` takes whichever netlist and DEF are newest.
+* We checked the final files as the rebuild left them, before its stages were
+  committed. ``make checks`` takes whichever netlist and DEF are newest.
 * The shift run checks shifting only. Capture through the functional logic is
   not simulated.
 * The four-state run uses Liberty functions, so a gate with an unknown input
-  can read unknown where the silicon would not. No such case was seen.
+  can read unknown where the silicon would not. We saw no such case.
 * The reset run covers the power-up reset alone. Each domain's reset on its
   own is exercised by the testbench's reset runs.
 
@@ -152,11 +152,10 @@ Every ungated register must be named by a line of ``checks/ungated.txt``,
 which holds an RTL register pattern and its reason (``*`` is any text,
 ``{a,b}`` either word, and the synthesis suffix such as ``$_SDFF_PP0_`` is
 removed before matching). A line that matches no ungated register also fails,
-so the list cannot keep a group that has since been gated. The reasons were
-read from the RTL. ``make checks`` runs the check on the synthesized and the
-newest layout netlists, and the full list of ungated registers with their
-patterns is written to ``ungated.tsv`` in the run's folder under
-``build/checks``.
+so the list cannot keep a group that has since been gated. We read the reasons
+from the RTL. ``make checks`` runs the check on the synthesized and the newest
+layout netlists, and the full list of ungated registers with their patterns is
+written to ``ungated.tsv`` in the run's folder under ``build/checks``.
 
 The figures below are from the routed netlist ``final.v`` and the synthesized
 netlist of the layout made by the flow of commit d7af5fa, checked at commit
@@ -219,7 +218,7 @@ not gated in the RTL        148        The register port's input registers (42) 
                                        (106). Nothing in the RTL needs them ungated.
 ==========================  =========  ================================================================
 
-The check was seen to fail by ``make check-clock-gating-bad``, which runs it on
+We saw the check fail with ``make check-clock-gating-bad``, which runs it on
 three altered inputs and passes only when each fails with its own message. It
 is part of ``make checks`` and passed on ``final.v`` and on the synthesized
 netlist.
@@ -271,8 +270,8 @@ check-slvt              7 s    ``final.def``
 check-utilisation       2 s    ``1_floorplan.def``
 ======================  =====  ==========================
 
-The chains are now ordered again after the clock tree, so the chain check
-and the scan shift read the tree stage's table, ``scan_chains_cts.tsv``. The
-16 chains keep 1,070 or 1,071 flops each. The SLVT share is 12.48% of the
-93,959 logic cells (10.86% of all instances), and the clock gating counts are
-those of the table above, since the RTL is unchanged.
+We now order the chains again after the clock tree, so the chain check and the
+scan shift read the tree stage's table, ``scan_chains_cts.tsv``. The 16 chains
+keep 1,070 or 1,071 flops each. The SLVT share is 12.48% of the 93,959 logic
+cells (10.86% of all instances), and the clock gating counts are those of the
+table above, since the RTL is unchanged.

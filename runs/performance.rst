@@ -1,13 +1,13 @@
 Performance at several walker counts
 ====================================
 
-The walker count sets the area of Grayling-MGT. The plan set 40, any count
-from 16 to 48 is accepted, and the block is built at 48. The sustained rate
-must be at least 95% of one replication a cycle per ten walkers, capped at four
-a cycle. The hop must be at most 5 cycles and the first copy at most 9. The
-testbench's workload run went at 16, 24, 32, 40 and 48 walkers, and its latency
-run at 40 and 48, to measure these figures at the planned count and to see
-where the rate stops growing.
+The walker count sets the area of Grayling-MGT. We planned 40 walkers, any
+count from 16 to 48 is accepted, and we build the block at 48. The sustained
+rate must be at least 95% of one replication a cycle per ten walkers, capped at
+four a cycle. The hop must be at most 5 cycles and the first copy at most 9.
+We ran the testbench's workload run at 16, 24, 32, 40 and 48 walkers, and its
+latency run at 40 and 48, to measure these figures at the planned count and to
+see where the rate stops growing.
 
 Runs
 ----
@@ -57,7 +57,7 @@ specification's pipeline table (Pipeline) the first copy enters the lane
 register 7 edges after acceptance and each further copy one hop of 5 cycles
 later, so the eighth copy is loaded 42 edges after acceptance. The rate of 2.874 at 16
 walkers is 0.180 copies a cycle for each walker, one packet every 44.5 cycles.
-The other 2.5 cycles were not traced. They hold the retirement, which waits
+We did not trace the other 2.5 cycles. They hold the retirement, which waits
 for older packets of the same group, and any wait for a busy lane or bank.
 
 A lane serves the walkers whose index modulo 4 is its own, so each lane has
@@ -71,8 +71,8 @@ The requirement's figure of one replication a cycle per ten walkers means one
 copy per walker every ten cycles. A walker here makes one every 5.6 cycles, near
 its hop of 5, so at 16, 24 and 32 walkers the measured rate is 1.80, 1.63 and
 1.25 times the requirement's figure. The walkers above about 24 buy no rate
-on this workload. Whether they help on other traffic (shorter chains, lane
-stalls, table commands under traffic) was not measured.
+on this workload. We did not measure whether they help on other traffic
+(shorter chains, lane stalls, table commands under traffic).
 
 The bench at other counts
 -------------------------
@@ -87,7 +87,7 @@ PERFORMANCE_WALKERS=12 PERFORMANCE_LATENCY_WALKERS=12`` at ``3d8dc09``)::
     ERROR cycle 39902 op 746: ID register reads 474d010c
     performance: FAIL at 1 of 1 walker counts, table build/performance-12/performance.tsv
 
-All ten bench runs were also run at every count, at commit ``3d8dc09``, with
+We also ran all ten bench runs at every count, at commit ``3d8dc09``, with
 ``make performance PERFORMANCE_DIR=build/performance-all`` and
 ``PERFORMANCE_RUNS`` listing each of the 50 pairs (about 70 seconds). The
 latency run gave a hop of 5 and a first copy of 8 at every count. 49 of the 50
@@ -105,8 +105,8 @@ one operation. In a scratch copy of the bench with the watchdog at 100,000
 cycles the same run passed, and the drain took 61,498 cycles. The miss
 therefore comes from the bench's time limit and not from the design. The
 watchdog holds only where the 48 walks take at most two rounds, which needs 24
-walkers or more, and the counts from 17 to 23 were not run. The miss stays
-listed here, and the bench is unchanged.
+walkers or more, and we did not run the counts from 17 to 23. We keep the miss
+listed here and leave the bench unchanged.
 
 The other tests that are sized for 48 walkers (the follower burst of 49
 packets of one group and the 48 walk-limit walks) reuse walkers more than
@@ -120,7 +120,7 @@ Not checked
 * The runs use the four-state simulator (Tools, Steps), while sign-off runs
   the bench in Verilator. The figures at 48 walkers agree with those of the
   whole sign-off run (Grayling-MGT, Status).
-* The rate was measured on the one workload of the bench (32 groups of 8
+* We measured the rate on the one workload of the bench (32 groups of 8
   entries, one seed). Longer chains raise the walker bound, and shorter ones
   lower it.
 * ``make performance`` is not part of ``make ci``.

@@ -4,15 +4,15 @@ Layout pictures
 ``make pictures`` draws three kinds of picture into ``build/pictures``: the
 routed cells by unit, the global route congestion and the static drop of each
 rail. ``make pictures-keep PICTURE_RUN=X`` copies them here with the run in
-their names. They were first drawn from the layout of commit d7af5fa and the
-whole sign-off run on it, with the scripts of commit 6d6b397, and then from
-the closed layout.
+their names. We first drew them from the layout of commit d7af5fa and the whole
+sign-off run on it, with the scripts of commit 6d6b397, and then from the
+closed layout.
 
 Closed layout
 -------------
 
-The layout of commit 990292d's flow and the fourth whole sign-off run on it
-(``runs/signoff.rst``, Closure runs) were drawn with::
+We drew the layout of commit 990292d's flow and the fourth whole sign-off run
+on it (``runs/signoff.rst``, Closure runs) with::
 
     make picture-units picture-congestion PICTURE_RUN=990292d
     make picture-drop PICTURE_RUN=990292d
@@ -61,9 +61,9 @@ band*).
 First pictures (d7af5fa)
 ------------------------
 
-The four pictures of the layout of commit d7af5fa and of the whole sign-off
-run on it (SIGNOFF OPEN, IR drop open) were made from the CI build of
-d7af5fa, with the layout and sign-off folders passed as ``LAYOUT_DIR`` and
+We made the four pictures of the layout of commit d7af5fa and of the whole
+sign-off run on it (SIGNOFF OPEN, IR drop open) from the CI build of d7af5fa,
+with the layout and sign-off folders passed as ``LAYOUT_DIR`` and
 ``SIGNOFF_DIR``::
 
     make pictures PICTURE_RUN=d7af5fa LAYOUT_DIR=... SIGNOFF_DIR=...
@@ -142,7 +142,7 @@ route of this stage, close to the map's 1.5% after repair. The worst gcells lie
 on the east edge of the middle pass-through column, and the router named the
 top edge of the same column as its tightest area.
 
-Two other ways were tried and dropped. OpenROAD's congestion view after
+We tried two other ways and dropped them. OpenROAD's congestion view after
 reading the stage's guide file gave 27% in the gcell where the router had
 counted 51 tracks used of 44, so it does not take the usage from the guides.
 A new global route in OpenROAD on the stage's DEF took ten minutes on one
@@ -185,7 +185,7 @@ Checks of the picture scripts
 -----------------------------
 
 Every script stops with a FAIL line and a nonzero status on an input that it
-cannot read. Each of these was seen to fail once:
+cannot read. We saw each of these fail once:
 
 * the drop map on a voltage table with a cut row, a log without the supply
   line, the VSS table against the VDD log, and a sign-off folder without the

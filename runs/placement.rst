@@ -1,27 +1,27 @@
 First placement
 ===============
 
-The 48-walker netlist (72,567 cells, synthesis at commit 9f8d8ac) was taken
+We took the 48-walker netlist (72,567 cells, synthesis at commit 9f8d8ac)
 through the floorplan, the scan flop swap, the power grid, taps and timing
 driven global placement with placement repair, at 8 threads. Timing is at
 the SS corner with the functional constraints, 5% derates, 10% on the macros,
-the 27 ps setup uncertainty and parasitics estimated from placement. This run
-decided whether the RTL needed timing work before the clock tree.
+the 27 ps setup uncertainty and parasitics estimated from placement. With this
+run we decided whether the RTL needed timing work before the clock tree.
 
 Floorplan
 ---------
 
-The core is sized from 10,824.7 um2 of cells and 14,044.8 um2 of macros at
-57%: 295.38 x 147.69 um (2:1), with a die of 304.02 x 152.01 um. The north
-band is 32.4 um tall, which is the 31.6 um that 576 pins need on every second
-M4 and M6 track, rounded up to the 2.16 um row pair. Below it the two wings of
-bank pairs and the row of head pairs leave a walker strip of 29.25 um and the
+We sized the core from 10,824.7 um2 of cells and 14,044.8 um2 of macros at 57%:
+295.38 x 147.69 um (2:1), with a die of 304.02 x 152.01 um. The north band is
+32.4 um tall, which is the 31.6 um that 576 pins need on every second M4 and M6
+track, rounded up to the 2.16 um row pair. Below it the two wings of bank pairs
+and the row of head pairs leave a walker strip of 29.25 um and the
 105.6 x 42 um centre under the heads.
 
 A first placement put some lane output registers 140 um from the ``rep_``
-pins, with 804 ps of slew at the port. The lane registers and their port
-drivers were then fenced under the ``rep_`` pins, and the worst output slew
-fell to 184.5 ps.
+pins, with 804 ps of slew at the port. We then fenced the lane registers and
+their port drivers under the ``rep_`` pins, and the worst output slew fell to
+184.5 ps.
 
 Results
 -------
@@ -60,8 +60,8 @@ lines are from the placement report::
     0.055  u_walker_pool.g_walker[9].u_walker.request[6] -> g_bank[6].u_bank_arbiter.macro_row[2]
 
 The target for this stage was a worst slack of at least -0.044 ns, and it is
-met with margin. The head stage and H2 hold about 70 ps each, so the head
-return register and SEC-DED in H2 stand as planned.
+met with margin. The head stage and H2 hold about 70 ps each, so we keep the
+head return register and SEC-DED in H2 as planned.
 
 Checks
 ------

@@ -1,10 +1,10 @@
 Routing
 =======
 
-The clock tree stage was taken through global routing with repair, fill,
-detailed routing on M2 to M7 (the cells' pins on M1), extraction and the GDS
-merge. Two runs decided the floorplan change and the route settings. Both ran
-at 8 threads; a whole rebuild from the netlist takes about five minutes.
+We took the clock tree stage through global routing with repair, fill, detailed
+routing on M2 to M7 (the cells' pins on M1), extraction and the GDS merge. We
+settled the floorplan change and the route settings in two runs. Both ran at 8
+threads, and a whole rebuild from the netlist takes about five minutes.
 
 First route
 -----------
@@ -13,9 +13,9 @@ Global routing kept a quarter of the tracks on M2 to M7 back for detailed
 routing. It ended with 2,389 gcell edges above that adjusted capacity, all of
 them with free tracks, and the tightest spot at 111% at (157, 117), under the
 intake where the band meets the head macros. Repair on the global routes gave
-+22.4 ps setup at SS and +9.6 ps hold at FF. A setup repair on its own had been
-taken back there because it cost hold slack, so setup and hold are now
-repaired in one call.
++22.4 ps setup at SS and +9.6 ps hold at FF. We had taken back a setup repair
+on its own there because it cost hold slack, so we now repair setup and hold in
+one call.
 
 The detailed route left 16 violations, all on M4 at macro edges::
 
@@ -32,8 +32,8 @@ edges broke M4 spacing with each other.
 Fix
 ---
 
-The floorplan now leaves a gap of 0.96 um (20 M4 tracks) between the two macro
-rows and between the head row and each wing (``MACRO_GAP``). The head
+We now leave a gap of 0.96 um (20 M4 tracks) in the floorplan between the two
+macro rows and between the head row and each wing (``MACRO_GAP``). The head
 channels give up the width, and the walker region loses one um of height.
 
 Second route
@@ -54,8 +54,8 @@ No gcell edge exceeds the layers' own tracks. The 3,967 edges are over the
 route closed them in 42 s with no violation. The tightest cell is still the
 intake under the ``desc_`` pins.
 
-After routing the layout was extracted with the platform's rules and both
-corners were timed in one session (``reports/final.txt``)::
+After routing we extracted the layout with the platform's rules and timed both
+corners in one session (``reports/final.txt``)::
 
     setup slow worst     42.7 ps  total       0.0 ps  failing ends 0
     hold  slow worst     14.9 ps  total       0.0 ps  failing ends 0
@@ -64,7 +64,7 @@ corners were timed in one session (``reports/final.txt``)::
 
 The antenna check found nothing, as it must, since the kit's technology LEF
 has no antenna rules. Fill and decap cells fill every row (113,534 of them)
-and the 3,542 taps stay. The GDS was merged from the kit's L and SL cell
+and the 3,542 taps stay. We merged the GDS from the kit's L and SL cell
 layouts. The kit has no layout for the fakeram macros, so they stand in the
 GDS as the pin shapes of their LEF views.
 

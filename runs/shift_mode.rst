@@ -2,9 +2,9 @@ Shift mode, scan enable and port buffers
 ========================================
 
 The first whole sign-off run on the routed layout failed hold in the shift
-mode, the slew on the ``scan_en`` tree and the port buffer rule. Two rebuilds
-from the placement to GDS decided the fixes. Each took about seven minutes at
-8 threads.
+mode, the slew on the ``scan_en`` tree and the port buffer rule. We settled the
+fixes in two rebuilds from the placement to GDS. Each took about seven minutes
+at 8 threads.
 
 Shift hold
 ----------
@@ -15,8 +15,8 @@ Sign-off reported::
          82 of 36092 endpoints miss
     fail output_hold/shift/SS: -0.066336 ns, u_reg_port.reg_rdata[7]$_SDFF_PP0_/QN to reg_rdata[7]
 
-With the shift constraints loaded beside the functional ones, the flow saw
-the same miss on the routed layout (-162.0 ps at SS, 116 ends). All of them
+With the shift constraints loaded beside the functional ones, we saw the same
+miss in the flow on the routed layout (-162.0 ps at SS, 116 ends). All of them
 start or end on the management tree: the held command words and the request
 toggle into the core, the acknowledge flop, and the ``reg_rdata`` outputs,
 whose budget counts from the mean arrival of all shift registers. The
@@ -24,11 +24,11 @@ management tree reached its 335 flops at 122 ps (SS), the core tree its
 16,800 at 292 ps. In the functional mode these paths are crossings with hold
 cut, so the flow never repaired them.
 
-Two changes went in. The clock tree stage now delays the management root with
-a chain of BUFx4 until its mean arrival at SS lies within half a buffer of the
+We made two changes. The clock tree stage now delays the management root with a
+chain of BUFx4 until its mean arrival at SS lies within half a buffer of the
 core tree's, which took six buffers. All stages from the clock tree on also
 time the shift mode as two more scenes (``flow/load_shift.tcl``), so hold
-repair sees it. The shift scenes are made before the shift SDC is read the
+repair sees it. We make the shift scenes before reading the shift SDC the
 second time, because its port delays count from the mean arrival in those
 scenes. Read the other way round, the tester inputs counted from time zero
 and ``desc_valid`` showed a false miss of -270 ps.
@@ -36,19 +36,19 @@ and ``desc_valid`` showed a false miss of -270 ps.
 The six buffers brought the management tree from 122 to 282 ps at SS and to
 165 ps at FF, against 284 and 169 ps for the core tree before repair. After
 timing repair ``make check-clocks`` reads 268.3 ps for the core tree at SS
-and 281.8 ps for the management tree, 13.5 ps apart (5.2 ps at FF). The
-15 ps that the core tree lost in repair has not been traced. Hold repair in the
-shift scenes covers the difference.
+and 281.8 ps for the management tree, 13.5 ps apart (5.2 ps at FF). We have not
+traced the 15 ps that the core tree lost in repair. Hold repair in the shift
+scenes covers the difference.
 
 Scan enable
 -----------
 
-The first rebuild had the repair buffer the port's own net while the case
+In the first rebuild we had the repair buffer the port's own net while the case
 analysis stood. The tree below the port is constant in both modes, so no slew
 was computed on it, and with the case analysis lifted the rebuilt tree read up
 to 403 ps at SS (``g_bank[7].u_entry_bank.u_sram_sub0._002_/A``) against the
-320 ps limit. Placement and global routing now lift the case analysis on
-``scan_en`` for ``repair_design`` and read the constraints again afterwards.
+320 ps limit. We now lift the case analysis on ``scan_en`` in placement and
+global routing for ``repair_design`` and read the constraints again afterwards.
 Global routing keeps 10% of each slew limit in hand, because detailed routing
 and extraction come after that repair. After the second rebuild the worst
 slew on the extracted layout at SS, with ``scan_en`` free, is 285.8 ps

@@ -4,7 +4,7 @@ Sign-off on the routed layout
 First run
 ---------
 
-The first whole sign-off run was started on the routed layout of the routing
+We started the first whole sign-off run on the routed layout of the routing
 record (``final.def`` and ``final.gds``) with four jobs, at commit 49f671f.
 It stopped after 23 minutes without a verdict, 19 of its 100 drc windows
 done, so drc, routing, power, ir, clocks, gatesim, rtl and the constraint
@@ -17,7 +17,7 @@ lock, size, design, structure (once the lockup latch was listed), bench,
 equiv (the routed netlist against the RTL, with ``scan_en`` at 0), lvs (metal
 and vias traced to the cells' pins, the fakeram macros as black boxes),
 placement, grid, antenna, macros, crossings, coverage, corners and
-parasitics. Their pending rows were removed. Setup and hold in the functional
+parasitics. We removed their pending rows. Setup and hold in the functional
 mode pass at SS, TT and FF with extracted parasitics.
 
 Failed
@@ -33,10 +33,9 @@ In the shift mode one clock drives both trees. The management tree reaches its
 flops at about 120 ps and the core tree at about 290 ps (SS), so the held
 command words that cross into the core miss hold by the difference, and the
 ``reg_`` outputs, launched from the early tree, miss against the mean arrival
-of all shift registers. The flow repairs the functional mode only. The
-management tree is now delayed to the core tree's insertion delay, and the
-shift mode is repaired beside the functional one (see Shift mode, scan enable
-and port buffers).
+of all shift registers. The flow repairs the functional mode only. We now delay
+the management tree to the core tree's insertion delay and repair the shift
+mode beside the functional one (see Shift mode, scan enable and port buffers).
 
 Electrical fails on two counts::
 
@@ -48,12 +47,12 @@ Electrical fails on two counts::
 The slew misses are on the ``scan_en`` tree, which is under case analysis in
 the flow's constraints and so gets no slew repair after the tree. The ports
 without a buffer are the control ports that placement repair left bare.
-Both are fixed in the same record.
+We fixed both in the same record.
 
 Second run
 ----------
 
-The whole sign-off was run again on the layout of the shift mode record
+We ran the whole sign-off again on the layout of the shift mode record
 (``route_w48_shift``), at commit e2ea86c with that record's flow changes not
 yet committed, with twelve jobs and ``--record``. The pending list held only
 the record row, since every other row was either fixed or had never been
@@ -119,16 +118,16 @@ The drop lies along the whole north band, on both rails. In 30 x 15 um tiles
 the worst drop is 25 to 65 mV across the band's width (y above 120 um),
 against 21 mV for 3%, and under 24 mV everywhere below it. VSS, whose feed
 points stand at y = 145 and 149 um over the band, drops as much as VDD, so the feed
-points are not the cause. The grid is: the M6 straps stop below the band to
-leave its tracks to the pass-through bus, and nothing joins the band's M5
-straps (0.12 um wide) to the M7 straps above them, so the band's current runs
-down up to 32 um of M5 to the first M6 strap. The drop grows with height in
-the band accordingly. The west end is worst (63.7 mV), where the ``pt_in``
-port buffers of this change sit beside the west flop column.
+points are not the cause. We found the cause in the grid. The M6 straps stop
+below the band to leave its tracks to the pass-through bus, and nothing joins
+the band's M5 straps (0.12 um wide) to the M7 straps above them, so the band's
+current runs down up to 32 um of M5 to the first M6 strap. The drop grows with
+height in the band accordingly. The west end is worst (63.7 mV), where the
+``pt_in`` port buffers of this change sit beside the west flop column.
 
 The fix belongs in the power grid: M5 to M7 connections in the band where the
-M6 tracks between the bus wires allow, or wider M5 straps there. It was not
-tried in this run.
+M6 tracks between the bus wires allow, or wider M5 straps there. We did not try
+it in this run.
 
 Clean checkout
 --------------
@@ -145,9 +144,9 @@ Closure runs
 Third run: band straps and scan order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout of commit e6e5525's flow (band straps of *Static IR drop in the
-north band*, scan chains ordered after the tree, delay cells for hold, the
-ECO stage, which found nothing to repair) was run whole with twelve jobs and
+We ran the layout of commit e6e5525's flow (band straps of *Static IR drop in
+the north band*, scan chains ordered after the tree, delay cells for hold, the
+ECO stage, which found nothing to repair) whole with twelve jobs and
 ``--record``. It took 74 minutes, 43 of them in the constraint audits of the
 two modes at SS::
 
@@ -160,26 +159,26 @@ two modes at SS::
             fail pending/*: nothing fails under the pending row grayling_mgt:ir: remove the row
 
 Static drop passed on both rails (1.81% on VDD, 1.89% on VSS), so the ir
-failure is only its pending row, now removed. The electrical failure is new:
-26 delay cells that hold repair had put in front of entry macro data inputs
-in bank 0 drove up to 0.60 ns of slew and 31 fF into two macros each, where
-the cell allows 0.32 ns and 23 fF. Global routing now repairs slew and load
-again after hold repair, and the ECO stage repairs slew and load on the
-extracted layout (*ECO stage on the routed layout*).
+failure is only its pending row, which we have now removed. The electrical
+failure is new: 26 delay cells that hold repair had put in front of entry macro
+data inputs in bank 0 drove up to 0.60 ns of slew and 31 fF into two macros
+each, where the cell allows 0.32 ns and 23 fF. Global routing now repairs slew
+and load again after hold repair, and the ECO stage repairs slew and load on
+the extracted layout (*ECO stage on the routed layout*).
 
 The run also showed the flow reading hold at FF 3.3 ps better than sign-off
 (+7.6 ps against +4.3 ps), at head macro data inputs. Timed in one session
 with the fast libraries alone, the flow's own SPEF gave +7.1 ps on the next
 layout and sign-off's SPEF of that layout +3.2 ps, so the difference is the
 extraction: sign-off extracts in OpenROAD, the flow had extracted in the
-layout tool. The ECO and final stages now extract in OpenROAD, as sign-off
-does (commit 990292d), and the ECO stage keeps 6 ps of hold.
+layout tool. We now extract in OpenROAD in the ECO and final stages, as
+sign-off does (commit 990292d), and the ECO stage keeps 6 ps of hold.
 
 Fourth run: the closed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout of commit 990292d's flow (OpenROAD extraction in the ECO and final
-stages, three ECO rounds) was run whole with twelve jobs and ``--record``, at
+We ran the layout of commit 990292d's flow (OpenROAD extraction in the ECO and
+final stages, three ECO rounds) whole with twelve jobs and ``--record``, at
 commit 4b27111. Every check that finished passed, and the constraint audit of
 the functional mode at SS was stopped by the time-out after an hour, which
 failed the four checks that read it::
@@ -190,9 +189,9 @@ failed the four checks that read it::
 
 The same audit had taken 59 minutes in the third run and about 45 in the
 clean-checkout run of d7af5fa. Two drc runs with other seeds and the view
-checks ran beside it, and the netlist has about 1,000 more cells. The
-configuration now sets ``patience = 6``, and the four checks were run again
-alone with ``--record`` (see below).
+checks ran beside it, and the netlist has about 1,000 more cells. We now set
+``patience = 6`` in the configuration and ran the four checks again alone with
+``--record`` (see below).
 
 =====================  ===============  ===============  ===============
 item                   second run       third run        fourth run
@@ -225,7 +224,7 @@ counts from a reference register near the mean clock arrival. Sign-off takes
 stage took a walker register
 (``u_walker_pool.g_walker[47].u_walker.pending[0]``).
 
-Cause, found by timing the final layout in single sessions with the fast
+We found the cause by timing the final layout in single sessions with the fast
 corner alone (commit 73a89f7's layout, DEF SHA-256 ``4d1e4489``):
 
 =====================================================  ==================  ===============
@@ -249,16 +248,16 @@ parasitics read first. In shift mode it first read the lockup latch and macro
 input paths as untimed (shift FF hold +9.8 ps against sign-off's +6.1 ps): the
 kit's clock gate views make the gated clock's falling arc conditional on
 ``(ENA) + (!ENA * SE)``, which the timer leaves unknown with ``scan_en`` held
-at 1, so no falling edge passed a clock gate. The sessions read copies of the
-sequential Liberty files without that condition (``flow/gate_arcs.py``).
+at 1, so no falling edge passed a clock gate. We have the sessions read copies
+of the sequential Liberty files without that condition (``flow/gate_arcs.py``).
 All twelve figures now agree with sign-off within 0.1 ps (table below); the
 final stage's own table stays beside them.
 
 Constraint audit, alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``patience = 6``, the four checks that read the constraint audit were
-run alone on the same layout, at commit 8fc10ba, with ``--only
+With ``patience = 6``, we ran the four checks that read the constraint audit
+alone on the same layout, at commit 8fc10ba, with ``--only
 clocks,sdc,constrained,exceptions --record`` and their own ``--out``. All
 four passed. The audit of the functional mode at SS took 74 minutes, and the
 run 79 minutes (4,745 s), beside the clean-checkout run below::
@@ -293,8 +292,8 @@ ones, manifest hashes of the GDS, DEF, SPEF and netlist included. The record
 check failed because the fourth run, stopped in its audit, had written no
 audit figures; the audit run above added them at commit 5ac93bd, after this
 clone. The other 18 figures lie within 2% of the record. Lock is not
-applicable in a clone that has no lock folder beside it. The run was made
-again at commit 73a89f7, whose record holds every figure (next section).
+applicable in a clone that has no lock folder beside it. We made the run again
+at commit 73a89f7, whose record holds every figure (next section).
 
 Release run from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,7 +348,7 @@ DRC sample
 ~~~~~~~~~~
 
 The drc check reads 100 of the die's 496 windows, drawn by a seed. On the
-final GDS (SHA-256 ``167e4e03``) it ran in the fourth run with the default
+final GDS (SHA-256 ``167e4e03``) we ran it in the fourth run with the default
 seed and alone with ``--seed 2`` and ``--seed 3``, each with its own
 ``--out``. Each passed with 0 markers beyond the stock classes (91,682,
 91,392 and 92,269 stock markers). Together they read 218 different windows,

@@ -1,17 +1,17 @@
 Synthesis sizing
 ================
 
-The walker count sets the size of Grayling-MGT. The complete RTL at commit
-fdb104f was synthesized at the planned ``WALKERS`` of 40, and in two trials at
-the ends of the legal range, to find the value that comes nearest the planned
+The walker count sets the size of Grayling-MGT. We synthesized the complete RTL
+at commit fdb104f at the planned ``WALKERS`` of 40, and in two trials at the
+ends of the legal range, to find the value that comes nearest the planned
 85,000 cells.
 
 Runs
 ----
 
-All three runs used the project's synthesis script and the functional
-constraints at the SS corner. The trials overrode the parameter on the command
-line and wrote to a scratch folder. The run at 40 is the build's own netlist.
+All three runs used our synthesis script and the functional constraints at the
+SS corner. The trials overrode the parameter on the command line and wrote to a
+scratch folder. The run at 40 is the build's own netlist.
 
 =========  ========  =========  ==============  ======  ==============  ===============
 WALKERS    Cells     Registers  Cell area um2   SLVT    Estimate slack  Report WNS, TNS
@@ -32,10 +32,10 @@ Choice
 From 40 to 48 walkers each walker adds about 1,370 cells, since the bank
 arbiters, the lanes and the deferred-free sets grow with the walker count as
 well. At that rate 85,000 cells would take about 57 walkers, which is outside
-the legal range. ``WALKERS`` is therefore set to 48, the largest legal
-value. It gives 73,049 cells, 14% under the plan. The top's default must be
-changed to 48 and the netlist synthesized again, and the floorplan regions are
-sized from the 48 column below.
+the legal range. We therefore set ``WALKERS`` to 48, the largest legal value.
+It gives 73,049 cells, 14% under the plan. The top's default must be changed to
+48 and the netlist synthesized again, and we size the floorplan regions from
+the 48 column below.
 
 Area by module
 --------------
@@ -110,5 +110,5 @@ sign-off of its constraints passed every check that it runs.
 Not run
 -------
 
-Hold is not timed in synthesis. No layout was run on these netlists, so every
+Hold is not timed in synthesis. We ran no layout on these netlists, so every
 slack above is an estimate.

@@ -1,13 +1,12 @@
 Hand-off views
 ==============
 
-The hand-off views were first written from the last complete layout, the one built by
-the flow of commit d7af5fa, and checked against that layout with the
+We first wrote the hand-off views from the last complete layout, the one built
+by the flow of commit d7af5fa, and checked them against that layout with the
 scripts of commit ed84f88. At commit 3143150, whose changes touch only the
-headers and comments, every check below was run again with the same figures.
-The times given are those of the first runs. The layout was a copy outside
-the work tree, so
-every command below was given ``LAYOUT_DIR`` for the copy,
+headers and comments, we ran every check below again and got the same figures.
+The times given are those of the first runs. The layout was a copy outside the
+work tree, so we gave every command below ``LAYOUT_DIR`` for the copy,
 ``LAYOUT_COMMIT=d7af5fa``, ``LAYOUT_AS_IS=1`` and ``PNR_THREADS=4``. The copy
 has no synthesized netlist beside it and the thread count is part of the stage
 hashes, so without ``LAYOUT_AS_IS`` make would have run synthesis and every
@@ -41,7 +40,7 @@ file                           size       contents
 three models and the manifest equal to the committed ones, line for line
 below the header. The tool's output is therefore repeatable on one layout.
 Sign-off compares the same files under ``[[rebuilt]]`` in a whole run, which
-was not started then. ``signoff validate`` accepts the configuration.
+we had not started then. ``signoff validate`` accepts the configuration.
 
 Abstract
 --------
@@ -136,8 +135,8 @@ netlist gets back the derate on the shared part. On ``pt_out[99]`` at FF that
 is 22.6 ps, since both registers hang on the same leaf buffer. The model has
 no clock tree inside, so it cannot give that credit and reads up to 25 ps
 less slack. The ``reg_`` outputs lose up to 25.0 ps the same way, inside
-their 80 ps tolerance. The check was run once more with the credit turned off
-in the netlist (``make check-model-timing VIEW_TIMING_CRPR=0
+their 80 ps tolerance. We ran the check once more with the credit turned off in
+the netlist (``make check-model-timing VIEW_TIMING_CRPR=0
 CHECK_VIEWS=build/checks/views_nocrpr``, 35 s). Every port other than the
 resets then agreed within -2.7 to +1.9 ps at both corners, so the credit is
 the whole difference. The model errs on the safe side here.
@@ -207,8 +206,8 @@ Not done
 Final layout
 ------------
 
-The views of the closed layout (commit 990292d's flow, extracted in OpenROAD
-as in sign-off) were written with ``make views views-save`` and checked with
+We wrote the views of the closed layout (commit 990292d's flow, extracted in
+OpenROAD as in sign-off) with ``make views views-save`` and checked them with
 ``make check-abstract check-model-timing`` at commit 4b27111. The abstract
 passed (1,628 pins, SIZE 304.020 x 152.010 um, every pin on its DEF edge and
 layer), and every port group agreed within its tolerance. The budgets counted
