@@ -40,7 +40,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
 # runs in the real build folder with its inputs in in/. scan_out is taken off
 # both designs because the layout rewires it to the chains.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR     := $(shell realpath -m $(BUILD))/equiv
+EQUIV_NAME    ?= equiv
+EQUIV_DIR     := $(shell realpath -m $(BUILD))/$(EQUIV_NAME)
 EQUIV_LIBS    := $(foreach vt,LVT RVT SLVT, \
                    $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                    $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -70,10 +71,11 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 # The synthesized netlist until a placed DEF exists: make early EARLY_INPUT=DEF
 EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_JOBS  ?= 8
 
 .PHONY: early
 early: $(EARLY_INPUT)
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --early $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(EARLY_JOBS) --early $(EARLY_INPUT)
 
 # RTL BENCH RUNS
 
