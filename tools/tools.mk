@@ -6,6 +6,9 @@ SIM     := poppy
 EQUIV   := eqcheck
 SIGNOFF := signoff
 
+# Procedures that give the layout tool's own options to the flow's scripts
+export PNR_HOOKS := tools/layout_hooks.tcl
+
 TOP       ?= grayling_mgt
 BUILD     ?= build
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
