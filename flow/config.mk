@@ -112,8 +112,15 @@ export CLOCK_MAX_SKEW   = 40
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # The management tree is delayed at its root by a chain of these until it arrives with the core tree.
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# Planned skew (ps at SS). Each macro pair is clocked this far ahead of the earlier of its write and
+# read registers, and the registers that capture these inputs this far ahead of the mean arrival.
+export MACRO_CLOCK_LEAD = 20
+export PORT_CLOCK_LEAD  = 20
+export PORT_CAPTURE_INPUTS = pt_in[*] desc_valid desc_data[*] rep_credit[*]
 export SETUP_MARGIN     = 10
-export HOLD_MARGIN      = 10
+# Hold is first repaired at global routing, with this margin (ps) for what extraction reads worse
+# than the global routes.
+export HOLD_MARGIN      = 12
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # Scan order: a leaf clocked later than the last flop by more than the allowance (ps) counts as
 # this many um farther for each ps beyond it.

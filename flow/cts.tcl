@@ -182,7 +182,139 @@ foreach corner $::env(CORNERS) {
 
 # TIMING REPAIR
 # The SDC is read again with the trees built, so the port delays count from the mean arrival at
-# the registers. Hold is repaired in both modes.
+# the registers.
+read_sdc -mode func $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/load_shift.tcl
+estimate_parasitics -placement
+
+# PLANNED SKEW
+# Two groups of sinks are clocked ahead of the tree's balance point, because their hold checks
+# otherwise take delay cells by the thousand. A macro needs 50 ps of hold on every input, and the
+# registers that capture an input port see the port's zero minimum delay from the mean arrival.
+# A clock cell is moved up the tree by taking its input from the net one level higher, and this
+# repeats until its sinks arrive at the target or the root is reached.
+proc clock_latency {pin} {
+  with_output_to_variable lines [list report_arrival -scene slow -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $lines -> early late]} {
+    error "no rising arrival of clk at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_latency $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# Clock pins of the registers in the fan-in or fan-out of some pins
+proc register_clock_pins {pins side} {
+  if {$side eq "in"} {
+    set ends [get_fanin -to $pins -flat -startpoints_only]
+  } else {
+    set ends [get_fanout -from $pins -flat -endpoints_only]
+  }
+  set clocks {}
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set clock [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+    if {[llength $clock]} {
+      lappend clocks [get_full_name $clock]
+    }
+  }
+  get_pins [lsort -unique $clocks]
+}
+
+# Each entry is a clock cell, the sinks that it must bring forward and their target (ps, SS).
+set core_mean [mean_clock_arrival clk slow]
+set planned {}
+foreach buffer [get_cells clock_macro_buffer_*] {
+  set macro_clocks [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]] \
+    -filter "direction == input"]
+  set macro_inputs {}
+  set macro_outputs {}
+  foreach clock $macro_clocks {
+    set macro [get_full_name [get_property $clock instance]]
+    foreach pin [get_pins $macro/*] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend macro_outputs $pin
+      } elseif {$pin ne $clock} {
+        lappend macro_inputs $pin
+      }
+    }
+  }
+  set writers [mean_latency [register_clock_pins $macro_inputs in]]
+  set readers [mean_latency [register_clock_pins $macro_outputs out]]
+  lappend planned [list [[ord::get_db_block] findInst [get_full_name $buffer]] $macro_clocks \
+    [expr {min($writers, $readers) - $::env(MACRO_CLOCK_LEAD)}]]
+}
+set capture_clocks [register_clock_pins [get_ports $::env(PORT_CAPTURE_INPUTS)] out]
+set leaves [dict create]
+foreach clock $capture_clocks {
+  set register [[ord::get_db_block] findInst [get_full_name [get_property $clock instance]]]
+  dict lappend leaves [net_driver [[$register findITerm CLK] getNet]] $clock
+}
+dict for {driver clocks} $leaves {
+  lappend planned [list $driver $clocks [expr {$core_mean - $::env(PORT_CLOCK_LEAD)}]]
+}
+
+# A leaf behind a clock gate is brought forward with its gate, so that no register loses its gate.
+proc movable {cell} {
+  set driver [net_driver [[clock_input $cell] getNet]]
+  while {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+    set cell $driver
+    set driver [net_driver [[clock_input $cell] getNet]]
+  }
+  list $cell $driver
+}
+
+set moves 0
+for {set round 0} {$round < 4} {incr round} {
+  set late [dict create]
+  foreach entry $planned {
+    lassign $entry cell sinks target
+    if {[mean_latency $sinks] <= $target} {
+      continue
+    }
+    lassign [movable $cell] cell driver
+    if {$driver ne "NULL"} {
+      dict set late $cell $driver
+    }
+  }
+  if {[dict size $late] == 0} {
+    break
+  }
+  dict for {cell driver} $late {
+    set input [clock_input $cell]
+    $input disconnect
+    $input connect [[clock_input $driver] getNet]
+  }
+  incr moves [dict size $late]
+  estimate_parasitics -placement
+}
+foreach entry $planned {
+  lassign $entry cell sinks target
+  puts [format "clock tree: %-36s %4d sinks at %6.1f ps, target %6.1f ps" [$cell getName] [llength $sinks] \
+    [mean_latency $sinks] $target]
+}
+puts [format "clock tree: %d clock cells moved up the tree, core mean arrival %.1f ps before and %.1f ps after" \
+  $moves $core_mean [mean_clock_arrival clk slow]]
 read_sdc -mode func $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/load_shift.tcl
 estimate_parasitics -placement
@@ -212,12 +344,10 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Hold is left to global routing. Setup repair there still changes cells on the clock paths and
+# the wires move, so hold cells put in here were mostly not needed in the end: on one layout most
+# hold cells stood on paths that kept 20 ps or more of hold slack at FF.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# The kit's delay cells are barred with the other weak cells, but one of them gives a macro
-# input the 50 ps of hold that would take several buffers, so hold repair may use them.
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load_shift.tcl
 
 set block [ord::get_db_block]
 file mkdir $::env(LAYOUT_DIR)/reports
+source $::env(PNR_HOOKS)
 
 # EXTRACTED TIMING
 source $::env(FLOW_DIR)/extraction.tcl
@@ -74,7 +75,7 @@ while {[llength [set missed [misses]]] > 0} {
   }
   if {[lsearch -regexp $missed {^(setup|hold) }] >= 0} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-    repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+    repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}[hold_repair_options]
     set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
   detailed_placement

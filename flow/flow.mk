@@ -62,8 +62,9 @@ PLACE_VARS       = TAP_CELL SLOW_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE
 CORNER_VARS      = CORNERS SLOW_LIBS FAST_LIBS DONT_USE_CELLS M8_RESISTANCE M9_RESISTANCE SIGNAL_LAYERS \
                    CLOCK_LAYERS PNR_THREADS
 CTS_VARS         = $(CORNER_VARS) CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SLEW \
-                   CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER CLOCK_DELAY_BUFFER SETUP_MARGIN \
-                   HOLD_MARGIN HOLD_DELAY_CELLS SCAN_CHAINS SCAN_ORDER_PENALTY SCAN_ORDER_ALLOWANCE
+                   CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER CLOCK_DELAY_BUFFER \
+                   MACRO_CLOCK_LEAD PORT_CLOCK_LEAD PORT_CAPTURE_INPUTS SETUP_MARGIN \
+                   SCAN_CHAINS SCAN_ORDER_PENALTY SCAN_ORDER_ALLOWANCE
 GLOBAL_ROUTE_VARS = $(CORNER_VARS) SCAN_ENABLE ROUTE_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN \
                     HOLD_DELAY_CELLS FILL_CELLS
 DETAILED_ROUTE_VARS = $(CORNER_VARS)
@@ -90,11 +91,11 @@ $(LAYOUT_DIR)/5_cts.stamp: $(LAYOUT_DIR)/placed.stamp layout-stamps
 	  $(FLOW_DIR)/load_shift.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_reorder.py,$(CTS_VARS))
 $(LAYOUT_DIR)/6_global_route.stamp: $(LAYOUT_DIR)/5_cts.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl \
-	  $(FLOW_DIR)/load_shift.tcl,$(GLOBAL_ROUTE_VARS))
+	  $(FLOW_DIR)/load_shift.tcl $(PNR_HOOKS),$(GLOBAL_ROUTE_VARS))
 $(LAYOUT_DIR)/7_route.stamp: $(LAYOUT_DIR)/6_global_route.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/load_corners.tcl,$(DETAILED_ROUTE_VARS))
 $(LAYOUT_DIR)/8_eco.stamp: $(LAYOUT_DIR)/7_route.stamp layout-stamps
-	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/extract.tcl \
+	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/extract.tcl $(PNR_HOOKS) \
 	  $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/load_shift.tcl,$(ECO_VARS))
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/8_eco.stamp layout-stamps
 	$(call stamp,$< $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/extract.tcl \

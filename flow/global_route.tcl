@@ -42,9 +42,13 @@ read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 set_mode func
 # Setup and hold are repaired in one call: a setup repair on its own was taken back here because
-# it cost hold slack, and left 27 ends failing by up to 22 ps.
+# it cost hold slack, and left 27 ends failing by up to 22 ps. This is the only hold repair before
+# the routes are extracted, so its margin covers what extraction reads worse than these estimates.
+# The kit's delay cells are barred with the other weak cells, but one of them gives a macro input
+# the 50 ps of hold that would take several buffers, so hold repair may use them.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+source $::env(PNR_HOOKS)
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # A delay cell is a weak driver, and some that hold repair put in front of macro inputs broke the
 # slew and load limits after extraction, so slew and load are repaired once more after it.
