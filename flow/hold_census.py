@@ -8,6 +8,7 @@ import textwrap
 
 TOOL = "flow/hold_census.py"
 CLASSES = ["scan link", "macro input", "functional", "mixed", "no load"]
+FUNCTIONAL_CAUSES = ["input port", "pass-through stage", "output port", "register to register"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -18,6 +19,7 @@ parser.add_argument("--delay-cells", default="HB*", help="masters counted as del
 parser.add_argument("--buffers", default="BUF*", help="masters followed to the end of a chain")
 parser.add_argument("--lockup-cell", required=True)
 parser.add_argument("--scan-out", default="scan_out")
+parser.add_argument("--pass-through", default="u_pass_through.", help="instance path of the pass-through stages")
 parser.add_argument("--tap-cell", required=True)
 parser.add_argument("--fill-cells", nargs="+", required=True)
 parser.add_argument("--run", required=True, help="the layout, as the record names it")
@@ -66,6 +68,7 @@ module = re.search(r"\bmodule\s+\w+\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re
 if not module:
     fail(f"{args.netlist} holds no module")
 outputs = set()
+input_ports = set()
 vectors = set()
 instances = {}
 for statement in module.group(2).split(";"):
@@ -87,6 +90,8 @@ for statement in module.group(2).split(";"):
                 bits = [name]
             if kind == "output":
                 outputs.update(bits)
+            elif kind == "input":
+                input_ports.update(bits)
         continue
     if kind == "assign":
         fail(f"assign statements are not read: '{statement[:80]}'")
@@ -136,6 +141,7 @@ def output_net(name):
 
 def ends(name):
     kinds = set()
+    places = set()
     stack, seen = [output_net(name)], set()
     while stack:
         net = stack.pop()
@@ -144,6 +150,7 @@ def ends(name):
         seen.add(net)
         if net in outputs:
             kinds.add("scan link" if net.startswith(args.scan_out) else "functional")
+            places.add("output port")
         for load, master, pin in loads.get(net, []):
             if fnmatch.fnmatchcase(master, args.buffers):
                 stack.append(output_net(load))
@@ -153,17 +160,53 @@ def ends(name):
                 kinds.add("macro input")
             else:
                 kinds.add("functional")
+                places.add("pass-through stage" if load.startswith(args.pass_through) else "register")
     if not kinds:
-        return "no load"
-    return kinds.pop() if len(kinds) == 1 else "mixed"
+        return "no load", None
+    if len(kinds) > 1:
+        return "mixed", None
+    return kinds.pop(), places
+
+
+# A functional chain is put down to its cause: an input port whose zero minimum delay counts from
+# the mean clock arrival, a pass-through stage, an output port, or a path between registers.
+def start_is_port(name):
+    master, connections = instances[name]
+    nets = [net for pin, net in connections.items() if directions[master][pin] == "INPUT"]
+    for _ in range(64):
+        if len(nets) != 1:
+            return False
+        net = nets[0]
+        if net in input_ports:
+            return True
+        driver = drivers.get(net)
+        if driver is None or not (hold_pattern.match(driver)
+                                  or fnmatch.fnmatchcase(instances[driver][0], args.buffers)):
+            return False
+        master, connections = instances[driver]
+        nets = [net for pin, net in connections.items() if directions[master][pin] == "INPUT"]
+    return False
+
+
+def cause(name, places):
+    if start_is_port(name):
+        return "input port"
+    if places == {"pass-through stage"}:
+        return "pass-through stage"
+    if places == {"output port"}:
+        return "output port"
+    return "register to register"
 
 
 census = collections.Counter()
 by_master = collections.Counter()
 chains = collections.Counter()
+causes = collections.Counter()
 for name in holds:
-    kind = ends(name)
+    kind, places = ends(name)
     census[kind] += 1
+    if kind == "functional":
+        causes[cause(name, places)] += 1
     by_master[(instances[name][0], kind)] += 1
     master, connections = instances[name]
     inputs = [net for pin, net in connections.items() if directions[master][pin] == "INPUT"]
@@ -229,6 +272,14 @@ rows = [[kind, count(census[kind]), count(chains[kind])] for kind in CLASSES]
 rows.append(["total", count(sum(census.values())), count(sum(chains.values()))])
 out += table("Hold buffers by where their chain ends", ["class", "buffers", "chains"], rows)
 
+out += paragraph("""
+    A functional buffer is put down to an input port when its chain starts, through buffers and hold
+    buffers alone, at an input, to a pass-through stage or an output port when every end of its chain is one, and
+    else to a path between registers.""")
+rows = [[kind, count(causes[kind])] for kind in FUNCTIONAL_CAUSES]
+rows.append(["functional", count(sum(causes.values()))])
+out += table("Functional hold buffers by cause", ["cause", "buffers"], rows)
+
 masters = sorted({master for master, _ in by_master})
 rows = [[master] + [count(by_master[(master, kind)]) for kind in CLASSES]
         + [count(sum(by_master[(master, kind)] for kind in CLASSES))] for master in masters]
@@ -251,4 +302,5 @@ with open(args.out, "w") as handle:
     handle.write("\n".join(out))
 print(f"hold-census: {sum(census.values())} hold buffers: "
       + ", ".join(f"{census[kind]} {kind}" for kind in CLASSES))
+print("hold-census: functional by cause: " + ", ".join(f"{causes[kind]} {kind}" for kind in FUNCTIONAL_CAUSES))
 print(f"hold-census: wrote {args.out}")
