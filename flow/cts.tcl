@@ -262,7 +262,8 @@ foreach buffer [get_cells clock_macro_buffer_*] {
   set writers [mean_latency [register_clock_pins $macro_inputs in]]
   set readers [mean_latency [register_clock_pins $macro_outputs out]]
   lappend planned [list [[ord::get_db_block] findInst [get_full_name $buffer]] $macro_clocks \
-    [expr {min($writers, $readers) - $::env(MACRO_CLOCK_LEAD)}]]
+    [expr {min($writers, $readers) - $::env(MACRO_CLOCK_LEAD)}] \
+    [expr {min($writers, $readers) - $::env(MACRO_CLOCK_FLOOR)}]]
 }
 set capture_clocks [register_clock_pins [get_ports $::env(PORT_CAPTURE_INPUTS)] out]
 set leaves [dict create]
@@ -271,7 +272,8 @@ foreach clock $capture_clocks {
   dict lappend leaves [net_driver [[$register findITerm CLK] getNet]] $clock
 }
 dict for {driver clocks} $leaves {
-  lappend planned [list $driver $clocks [expr {$core_mean - $::env(PORT_CLOCK_LEAD)}]]
+  lappend planned [list $driver $clocks [expr {$core_mean - $::env(PORT_CLOCK_LEAD)}] \
+    [expr {$core_mean - $::env(PORT_CLOCK_FLOOR)}]]
 }
 
 # A leaf behind a clock gate is brought forward with its gate, so that no register loses its gate.
@@ -284,34 +286,73 @@ proc movable {cell} {
   list $cell $driver
 }
 
+# A move is taken back when it puts a sink ahead of its floor. A tree level can be worth 40 ps, and
+# a port register that far ahead of the mean would leave the band that sign-off allows it.
+proc earliest_latency {pins} {
+  set least ""
+  foreach pin $pins {
+    set latency [clock_latency $pin]
+    if {$least eq "" || $latency < $least} {
+      set least $latency
+    }
+  }
+  return $least
+}
+set settled {}
 set moves 0
 for {set round 0} {$round < 4} {incr round} {
   set late [dict create]
-  foreach entry $planned {
-    lassign $entry cell sinks target
-    if {[mean_latency $sinks] <= $target} {
+  set owners [dict create]
+  foreach index [lsearch -all $planned *] {
+    lassign [lindex $planned $index] cell sinks target floor
+    set before($index) [mean_latency $sinks]
+    if {$index in $settled || $before($index) <= $target} {
       continue
     }
     lassign [movable $cell] cell driver
-    if {$driver ne "NULL"} {
-      dict set late $cell $driver
+    if {$driver eq "NULL"} {
+      lappend settled $index
+      continue
     }
+    dict set late $cell $driver
+    dict lappend owners $cell $index
   }
   if {[dict size $late] == 0} {
     break
   }
   dict for {cell driver} $late {
     set input [clock_input $cell]
+    set input_net($cell) [$input getNet]
     $input disconnect
     $input connect [[clock_input $driver] getNet]
   }
-  incr moves [dict size $late]
   estimate_parasitics -placement
+  set undone 0
+  dict for {cell indices} $owners {
+    set undo 0
+    foreach index $indices {
+      lassign [lindex $planned $index] - sinks target floor
+      if {[earliest_latency $sinks] < $floor} {
+        set undo 1
+      }
+    }
+    if {$undo} {
+      set input [clock_input $cell]
+      $input disconnect
+      $input connect $input_net($cell)
+      lappend settled {*}$indices
+      incr undone
+    }
+  }
+  incr moves [expr {[dict size $late] - $undone}]
+  if {$undone} {
+    estimate_parasitics -placement
+  }
 }
 foreach entry $planned {
   lassign $entry cell sinks target
-  puts [format "clock tree: %-36s %4d sinks at %6.1f ps, target %6.1f ps" [$cell getName] [llength $sinks] \
-    [mean_latency $sinks] $target]
+  puts [format "clock tree: %-36s %4d sinks at %6.1f ps (earliest %6.1f ps), target %6.1f ps" [$cell getName] \
+    [llength $sinks] [mean_latency $sinks] [earliest_latency $sinks] $target]
 }
 puts [format "clock tree: %d clock cells moved up the tree, core mean arrival %.1f ps before and %.1f ps after" \
   $moves $core_mean [mean_clock_arrival clk slow]]
