@@ -2,7 +2,14 @@ read_db $::env(CLOCK_REPORT_DB)
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
+# A routed database is read with its extracted parasitics, else wires are estimated from placement.
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(CLOCK_REPORT_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 proc plain {name} {
   return [string map {\\ ""} $name]
@@ -135,6 +142,62 @@ foreach clock [all_clocks] {
   }
   puts $report [format "%-9s clock slew at %s %6.1f ps, limit %5.1f ps  %s %s" $name \
     $::env(CLOCK_SLEW_CORNER) $worst $slew_limit $result $worst_pin]
+}
+
+# MACROS
+# Each macro's clock arrival beside the mean arrival at the registers that write it (the fan-in
+# of its inputs) and that read it (the fan-out of its outputs), with the spread of each.
+proc register_clocks {pins side} {
+  if {$side eq "in"} {
+    set ends [get_fanin -to $pins -flat -startpoints_only]
+  } else {
+    set ends [get_fanout -from $pins -flat -endpoints_only]
+  }
+  set clocks {}
+  foreach pin $ends {
+    if {![get_property $pin is_port]} {
+      lappend clocks {*}[get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+    }
+  }
+  return $clocks
+}
+proc spread {pins corner clock} {
+  set values {}
+  foreach pin $pins {
+    lappend values [latency $pin $corner $clock]
+  }
+  if {[llength $values] == 0} {
+    error "clock report: no register found"
+  }
+  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values] [llength $values]
+}
+puts $report ""
+puts $report [format "%-48s %-8s %8s %20s %20s %8s %8s" macro corner "clock ps" "writers mean (range)" \
+  "readers mean (range)" "lead w" "lead r"]
+set macro_pins [dict create]
+foreach pin $macro_sinks(clk) {
+  dict set macro_pins [plain [get_full_name $pin]] $pin
+}
+foreach name [lsort -dictionary [dict keys $macro_pins]] {
+  set pin [dict get $macro_pins $name]
+  set macro [get_full_name [get_property $pin instance]]
+  set inputs {}
+  foreach other [get_pins $macro/*] {
+    if {[get_property $other direction] eq "input" && $other ne $pin} {
+      lappend inputs $other
+    }
+  }
+  set writers [register_clocks $inputs in]
+  set readers [register_clocks [get_pins $macro/* -filter "direction == output"] out]
+  foreach corner $::env(CORNERS) {
+    set arrival [latency $pin $corner clk]
+    lassign [spread $writers $corner clk] write_mean write_min write_max
+    lassign [spread $readers $corner clk] read_mean read_min read_max
+    puts $report [format "%-48s %-8s %8.1f %8.1f (%4.0f %4.0f) %8.1f (%4.0f %4.0f) %8.1f %8.1f" [plain $macro] $corner \
+      $arrival $write_mean $write_min $write_max $read_mean $read_min $read_max \
+      [expr {$write_mean - $arrival}] [expr {$read_mean - $arrival}]]
+  }
 }
 close $report
 

@@ -18,7 +18,7 @@ LAYOUT_SOURCES = design.json rtl constraints tools/synth.tcl flow/config.mk flow
                  flow/scan_stitch.tcl flow/scan_chains.py flow/cts.tcl flow/load_corners.tcl \
                  flow/load_shift.tcl flow/scan_reorder.tcl flow/scan_reorder.py flow/global_route.tcl \
                  flow/detailed_route.tcl flow/eco.tcl flow/extraction.tcl flow/extract.tcl flow/final.tcl \
-                 flow/gds_merge.py
+                 flow/gds_merge.py tools/layout_hooks.tcl
 LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))$(shell git status --porcelain -- \
                    $(LAYOUT_SOURCES) | grep -q . && echo -dirty)
 VIEW_LAYOUT    = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.odb)
