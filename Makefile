@@ -24,15 +24,28 @@ include murphi/model.mk
 all: place
 
 # SIGN-OFF
+# Runs of a few checks pin their cores, so that they can run beside the layout.
+SIGNOFF_JOBS ?= 4
+
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/quick
 
 # The outline goals read the placement check's figures, so they wait for a layout.
 goals: $(LAYOUT_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals --out $(BUILD)/signoff/goals
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only bench,placement,goals --out $(BUILD)/signoff/goals
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
+
+# Further draws of the sampled DRC on the final GDS, one run a seed, each in its own folder
+DRC_SEEDS ?= 2 3 4 5 6 7 8
+
+.PHONY: drc-seeds
+drc-seeds: $(LAYOUT_DIR)/final.gds
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed_$$seed \
+	    || exit 1; \
+	done
 
 # The whole run, then the project's own checks on the final layout. The run compares the committed
 # views with those just built.
@@ -46,11 +59,30 @@ signoff: gds views
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test cases-check signoff-quick mutants place check-floorplan early-placed \
-           equiv-placed final final-timing-parallel route-check goals equiv-final check-clocks checks
+# The function checks and the layout run side by side. A check that reads a layout stage waits for
+# that stage alone, so the placed design is checked while the tree and the routes are built, and
+# the final checks and the six timing sessions run together at the end. Every recipe pins its
+# threads (a layout stage 8, a timing session 2, a sign-off run 4), so six at a time fit the
+# machine's 15 cores for most of the run.
+CI_JOBS     = 6
+CI_FUNCTION = model-test cases-check signoff-quick mutants
+CI_LAYOUT   = place check-floorplan early-placed equiv-placed check-clocks \
+              final-timing route-check goals equiv-final ci-checks
+CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)
 
-ci: $(CI_STEPS)
+.PHONY: ci-function ci-checks
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-function $(CI_LAYOUT)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# The function checks run one after the other, in one job of the parallel run.
+ci-function:
+	$(MAKE) -j 1 $(CI_FUNCTION)
+
+# The own checks read the newest layout files, so they start once the final stage has written them.
+ci-checks: $(LAYOUT_DIR)/final.odb
+	$(MAKE) -j 1 checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -161,20 +161,23 @@ check-floorplan: $(LAYOUT_DIR)/placed.odb
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LAYOUT_DIR)/placed.def \
 	  --plan $(LAYOUT_DIR)/floorplan_plan.json
 
-# Insertion delay, skew, port register arrivals and clock slew, on the tree stage or another
-# database (CLOCK_REPORT_DB).
+# Insertion delay, skew, port register arrivals, clock slew and each macro's arrival beside its
+# registers, on the tree stage with placement wires, or on another database (CLOCK_REPORT_DB) with
+# its extracted parasitics (CLOCK_REPORT_SPEF).
 CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/5_cts.odb
+CLOCK_REPORT_SPEF ?=
 check-clocks: $(CLOCK_REPORT_DB)
-	CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT=$(LAYOUT_DIR)/reports/clocks.txt \
+	CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
+	  CLOCK_REPORT=$(LAYOUT_DIR)/reports/clocks.txt \
 	  $(PNR_STAGE) -log $(LOGS)/clock_report.log $(FLOW_DIR)/clock_report.tcl > $(LOGS)/clock_report.out 2>&1 \
 	  || { tail -n 30 $(LOGS)/clock_report.out; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/clocks.txt
 
 early-placed: $(LAYOUT_DIR)/placed.odb
-	$(MAKE) early EARLY_INPUT=$(LAYOUT_DIR)/placed.def
+	$(MAKE) early EARLY_INPUT=$(LAYOUT_DIR)/placed.def EARLY_JOBS=4
 
 equiv-placed: $(LAYOUT_DIR)/placed.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v EQUIV_NAME=equiv_placed
 
 # The CI gate on the routed design: router markers, open nets, unconstrained ends, slack that the
 # pending list doesn't hold, macros and supplies, all from the final stage's own checks.
@@ -183,4 +186,4 @@ route-check: $(LAYOUT_DIR)/final.odb
 	  --pending signoff/pending --design $(DESIGN_NAME)
 
 equiv-final: $(LAYOUT_DIR)/final.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v EQUIV_NAME=equiv_final
