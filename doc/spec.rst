@@ -890,6 +890,20 @@ Clock trees
   (review R15).
 - ``mgmt_clk`` has its own small tree in the north-east corner, next to the
   register port.
+- We plan the skew of two groups of sinks after the tree is built. Each macro
+  pair's leaf buffer takes its input from a higher tree net until the pair is
+  clocked about 20 ps (SS) ahead of the earlier of its write registers (the
+  bank arbiter outputs or the head port) and its read registers (the return
+  register). A macro asks for 50 ps of hold on every input, and a macro
+  clocked after its writers needs delay cells on every address and data bit.
+  The earlier macro clock also gives the read path (H2) that much more time
+  and takes it from the transport stage (H1).
+- The registers that capture ``pt_in``, ``desc_`` and ``rep_credit`` are moved
+  up the tree in the same way, to about 20 ps ahead of the mean arrival and
+  never more than 30 ps ahead of it. Their inputs have a minimum delay of 0 ps
+  from the mean arrival, so a capture register clocked after the mean needs
+  hold delay on every bit. Sign-off keeps every port register within 44.4 ps
+  of the mean.
 
 
 Budgets
