@@ -66,7 +66,7 @@ signoff: gds views
 # machine's 15 cores for most of the run.
 CI_JOBS     = 6
 CI_FUNCTION = model-test cases-check signoff-quick mutants
-CI_LAYOUT   = place check-floorplan early-placed equiv-placed check-clocks \
+CI_LAYOUT   = place check-floorplan early-placed equiv-placed check-clocks final \
               final-timing route-check goals equiv-final ci-checks
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)
 
