@@ -5,18 +5,18 @@ grayling_mgt,bench_hop_cycles,5
 grayling_mgt,bench_replications_per_cycle,4
 grayling_mgt,bench_single_group_replications_per_cycle,1.238
 grayling_mgt,bench_walkers,48
-grayling_mgt,cell_area_um2,14041.9
+grayling_mgt,cell_area_um2,13820.1
 grayling_mgt,core_area_um2,43624.7
 grayling_mgt,die_area_um2,46214.1
 grayling_mgt,die_aspect,2
 grayling_mgt,excepted_endpoints,317
 grayling_mgt,exceptions,12
-grayling_mgt,hold_slack_ns,0.006113
+grayling_mgt,hold_slack_ns,0.006067
 grayling_mgt,max_delays_ns,0.888
 grayling_mgt,period_ns,0.888
-grayling_mgt,power_mw,134.886
+grayling_mgt,power_mw,134.271
 grayling_mgt,replication_rate_ratio,1
-grayling_mgt,setup_slack_ns,0.038409
-grayling_mgt,synth_cells,72567
+grayling_mgt,setup_slack_ns,0.057828
+grayling_mgt,synth_cells,72415
 grayling_mgt,timed_endpoints,74046
-grayling_mgt,wire_length_um,1.40619e+06
+grayling_mgt,wire_length_um,1.40741e+06
