@@ -7,9 +7,9 @@ RECORD_LAYOUT ?= the layout in $(LAYOUT_DIR) at commit $(shell git rev-parse --s
 RECORD_RUN    ?= $(RECORD_LAYOUT) and its whole sign-off run
 HOLD_CENSUS   ?= $(RECORD_DIR)/hold_census.rst
 
-.PHONY: records record-paths record-hold record-timing record-drc
+.PHONY: records record-paths record-hold record-timing record-drc record-power
 
-records: record-paths record-hold record-timing
+records: record-paths record-hold record-timing record-power
 
 record-paths:
 	$(PYTHON) $(FLOW_DIR)/worst_paths.py --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
@@ -23,6 +23,10 @@ record-hold:
 record-timing:
 	$(PYTHON) $(FLOW_DIR)/timing_compare.py --layout $(LAYOUT_DIR) --signoff $(SIGNOFF_OUT) \
 	  --run "$(RECORD_RUN)" --out $(RECORD_DIR)/signoff_timing.rst
+
+record-power:
+	$(PYTHON) $(FLOW_DIR)/power_split.py --instances $(SIGNOFF_OUT)/power/instances.tsv --run "$(RECORD_RUN)" \
+	  --out $(RECORD_DIR)/power_split.rst
 
 # Windows that the sampled DRC of each run read: NAME=FOLDER of a sign-off output, one per run
 DRC_RUNS ?= default=$(SIGNOFF_OUT)
