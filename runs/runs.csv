@@ -21,3 +21,9 @@ release,2026-12-21,73a89f7,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make si
 final_timing,2026-12-21,9d0dc7e,final timing,0.038,0.000,0.0061,,,,,make final-timing on the closed layout: one OpenROAD session a mode and corner with the parasitics read first; all 12 worst slacks within 0.1 ps of sign-off (func FF setup +291.6 ps where the final stage read +266.2); see Sign-off
 release_head,2026-12-21,077024b,sign-off,0.038,0.000,0.0061,0,0,14041.9,93959,make signoff --release from a clean clone at the commit with make final-timing: SIGNOFF PASS with 30 passed; same figures as at 73a89f7; see Sign-off (release run)
 ci_dry_run,2026-12-21,e5c04df,CI,,,,,,,,.ci/run in a clean clone with an empty home: 15 steps passed in 61 minutes with the final timing sessions
+rebuild_1_0,2026-12-21,55c3dc1,final,,,,,,,,the 1.0 RTL and flow rebuilt on this machine: the same ECO rounds (734 and 84 cells) and 7613 hold buffers; read for the hold analysis; see Hold repair (Release 1.1)
+skew_first,2026-12-21,0149e68,final,0.0503,0.000,0.0088,,0,,92956,new RTL with a first planned skew (macro lead 20 and port lead 10 ps) and hold repaired at the tree and at global route as in 1.0: 6075 hold buffers; flow uncommitted; see Hold repair (Release 1.1)
+gate_groups,2026-12-21,0149e68,final,-0.3792,-16.230,0.0070,,4371,,102467,clock gates of each unit moved onto one tree net: mean arrival up 48 ps and 15108 hold buffers; setup missed after 3 ECO rounds with 4371 router violations; dropped; see Hold repair (Release 1.1)
+hold_grt,2026-12-21,e207e80,final,0.0460,0.000,0.0061,0,0,,88966,hold repaired once at global route and aimed at the margin: 2700 hold buffers; one rep_credit register 68.4 ps ahead of the mean at SS fails the clock report; see Hold repair (Release 1.1)
+take_back,2026-12-21,e207e80,final,0.0463,0.000,0.0063,0,0,,90242,planned-skew moves taken back when past their target: 3137 hold buffers (692 at macro inputs); ECO figures; flow uncommitted; see Hold repair (Release 1.1)
+floor,2026-12-21,6bb2b8f,final,0.0518,0.000,0.0062,0,0,,89804,moves taken back only at their floor: 2691 hold buffers and port registers within 29.7 ps of the mean; the 1.1 layout (views of 79901a3); see Hold repair (Release 1.1)
