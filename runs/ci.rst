@@ -1,0 +1,67 @@
+Continuous integration time
+===========================
+
+In release 1.0 ``make ci`` ran its 15 steps one after the other and took
+61 minutes in a clean clone (commit e5c04df). The requirements aim at 30
+minutes, and release 1.1 asks for 35 or less on this machine with no step
+dropped.
+
+Changes
+-------
+
+- ``make ci`` is now one parallel make (``CI_JOBS`` = 6). The function checks
+  (model tests, case check, lock, design, bench and mutants) run one after
+  the other in one job, beside the layout.
+- Each layout check waits only for the stage that it reads: the floorplan
+  check, early sign-off and the equivalence of the placed netlist start once
+  placement is saved, the clock report once the tree is built, and the six
+  final timing sessions, the routed-design gate, the goals, the equivalence of
+  the final netlist and the own checks together after the final stage.
+- Every recipe pins its threads: a layout stage takes 8, a timing session 2,
+  each sign-off run 4 and the equivalence checker 4. The two equivalence runs
+  keep folders of their own (``EQUIV_NAME``).
+- The layout itself is shorter. The tree stage no longer repairs hold, and
+  the ECO stage needs one round instead of three (see Hold repair, section
+  Release 1.1).
+
+Run
+---
+
+``.ci/run`` in a clean clone at commit ba0bac7 with an empty home, alone on
+the machine::
+
+    ci: 14 passed, 0 failed
+    ci wall 1636.92 s
+
+The run took 27.3 minutes, of which the package step took under a minute. The
+step count was 14 because the final stage was built as a prerequisite without
+being named. Commit 8335b36 names it again, and the count is 15 from there.
+
+==========================================  ========  ========
+step (clean clone, ba0bac7)                 ended at  minutes
+==========================================  ========  ========
+synthesis, floorplan, scan, grid, placement  2:00     2.0
+equivalence of the placed netlist           3:00      1.0
+lock, design and bench (sign-off)           1:30      1.3
+early sign-off on the placed design         12:10     10.2
+clock tree                                  7:15      5.2
+global route                                9:30      2.2
+detailed route                              10:30     1.1
+mutants                                     14:10     12.6
+ECO stage (one round)                       15:30     4.9
+final stage                                 18:45     3.3
+equivalence of the final netlist            20:00     1.2
+goals (bench, placement, goals)             20:40     1.9
+six final timing sessions                   27:05     8.1
+==========================================  ========  ========
+
+Times are from the start of the test command (14:19), read from the files that
+each step wrote. The own checks, the routed-design gate and the clock report
+ended inside the timing sessions' time; their own ends were not kept. The path that sets the time is
+the layout and then the timing sessions. The function checks end at
+14 minutes and early sign-off at 12, both inside the layout's 19. The stages
+ran slower than alone (the tree stage took 312 s against 243 s with the
+machine to itself), because early sign-off and mutants ran beside them.
+
+Not measured: the run on CI's own machine, which starts from the same clean
+state and runs the same command.
