@@ -83,3 +83,35 @@ setup at SS            +25.9 ps        +15.4 ps
 
 We saw the clock report fail on a bad input: with a port bar of 1 ps and a slew
 limit of 1 ps it listed seven failing checks and stopped make.
+
+
+Release 1.1
+-----------
+
+Release 1.1 plans the skew of the macros and of the registers that capture
+input ports after the tree is built (specification, section Clock trees, and
+Hold repair, section Release 1.1). The tree stage then repairs setup only. The
+clock report now also runs on the final database with its extracted
+parasitics, and gives each macro's clock beside its registers. The figures
+below are from that report on the layout of commit 79901a3 (``make
+check-clocks CLOCK_REPORT_DB=.../final.odb CLOCK_REPORT_SPEF=.../final.spef``).
+The 1.0 table above was read at the tree stage on placement wires, so the two
+are not alike.
+
+=========  =======  =========  ========  ===============  ===========
+clock      corner   mean (ps)  skew      worst port reg   bar
+=========  =======  =========  ========  ===============  ===========
+clk        SS       293.4      60.2 ps   29.7 ps          44.4 ps
+clk        TT       217.6      43.9 ps   20.6 ps          44.4 ps
+clk        FF       175.2      36.7 ps   16.8 ps          44.4 ps
+mgmt_clk   SS       276.0      5.9 ps    4.0 ps           200 ps
+=========  =======  =========  ========  ===============  ===========
+
+The skew is wider than in 1.0 on purpose: the macro pairs are clocked 22 to
+57 ps (SS) ahead of their write registers, and the pass-through's first stage
+and the intake's capture registers up to 30 ps ahead of the mean. The worst
+clock slew at TT is 37.6 ps (a macro clock pin), against 60 ps. The first cut
+of the planned skew moved one ``rep_credit`` leaf a whole tree level, and the
+report failed it at 68.4 ps from the mean at SS, so every move now stops at a
+floor of 30 ps ahead of the mean for port registers and 60 ps ahead of its
+registers for a macro.
