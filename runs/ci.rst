@@ -37,23 +37,23 @@ The run took 27.3 minutes, of which the package step took under a minute. The
 step count was 14 because the final stage was built as a prerequisite without
 being named. Commit 8335b36 names it again, and the count is 15 from there.
 
-==========================================  ========  ========
-step (clean clone, ba0bac7)                 ended at  minutes
-==========================================  ========  ========
-synthesis, floorplan, scan, grid, placement  2:00     2.0
-equivalence of the placed netlist           3:00      1.0
-lock, design and bench (sign-off)           1:30      1.3
-early sign-off on the placed design         12:10     10.2
-clock tree                                  7:15      5.2
-global route                                9:30      2.2
-detailed route                              10:30     1.1
-mutants                                     14:10     12.6
-ECO stage (one round)                       15:30     4.9
-final stage                                 18:45     3.3
-equivalence of the final netlist            20:00     1.2
-goals (bench, placement, goals)             20:40     1.9
-six final timing sessions                   27:05     8.1
-==========================================  ========  ========
+===========================================  ========  =======
+step (clean clone, ba0bac7)                  ended at  minutes
+===========================================  ========  =======
+synthesis, floorplan, scan, grid, placement  2:00      2.0
+equivalence of the placed netlist            3:00      1.0
+lock, design and bench (sign-off)            1:30      1.3
+early sign-off on the placed design          12:10     10.2
+clock tree                                   7:15      5.2
+global route                                 9:30      2.2
+detailed route                               10:30     1.1
+mutants                                      14:10     12.6
+ECO stage (one round)                        15:30     4.9
+final stage                                  18:45     3.3
+equivalence of the final netlist             20:00     1.2
+goals (bench, placement, goals)              20:40     1.9
+six final timing sessions                    27:05     8.1
+===========================================  ========  =======
 
 Times are from the start of the test command (14:19), read from the files that
 each step wrote. The own checks, the routed-design gate and the clock report

@@ -152,19 +152,16 @@ Each run is the layout of the new RTL (commit 0149e68) from the same
 floorplan. Hold buffers are counted by ``make record-hold``, timing is the
 final stage's, at SS and FF.
 
-==================  =====  =====  =====  =====  =====  ======  ======  ==========================
-run                 scan   macro  funct  mixed  total  setup   hold    note
-                    link   input  ional                SS      FF
-==================  =====  =====  =====  =====  =====  ======  ======  ==========================
-1.0 (990292d)       995    1,030  5,576  12     7,613  +38.4   +6.1    sign-off figures
-planned skew        959    484    4,629  3      6,075  +50.3   +8.8    leads 20 and 10 ps, hold
-                                                                       repaired as in 1.0
-gate groups         1,151  113    13,805 39     15,108 -379.2  +7.0    failed, see below
-hold at global      679    231    1,775  15     2,700  +46.0   +6.1    one rep_credit register
-route (e207e80)                                                        68.4 ps ahead of the mean
-symmetric take-back 650    692    1,777  18     3,137  +46.3   +6.3    macros left late
-floor (6bb2b8f)     648    282    1,746  15     2,691  +51.8   +6.2    release layout
-==================  =====  =====  =====  =====  =====  ======  ======  ==========================
+==============================  =========  ===========  ==========  =====  ======  ========  =======  ===============================================
+run                             scan link  macro input  functional  mixed  total   setup SS  hold FF  note
+==============================  =========  ===========  ==========  =====  ======  ========  =======  ===============================================
+1.0 (990292d)                   995        1,030        5,576       12     7,613   +38.4     +6.1     sign-off figures
+planned skew                    959        484          4,629       3      6,075   +50.3     +8.8     leads 20 and 10 ps, hold repaired as in 1.0
+gate groups                     1,151      113          13,805      39     15,108  -379.2    +7.0     failed, see below
+hold at global route (e207e80)  679        231          1,775       15     2,700   +46.0     +6.1     a rep_credit register 68.4 ps ahead of the mean
+symmetric take-back             650        692          1,777       18     3,137   +46.3     +6.3     macros left late
+floor (6bb2b8f)                 648        282          1,746       15     2,691   +51.8     +6.2     the release layout
+==============================  =========  ===========  ==========  =====  ======  ========  =======  ===============================================
 
 The gate group run moved every clock gate of one unit instance onto the tree
 net that drove most of them, so that their one-cell paths would share the
