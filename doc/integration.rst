@@ -129,8 +129,10 @@ Clocks and resets
 - The block's clock insertion delay is in its Liberty view. The chip must
   deliver ``clk`` so that its registers at the ``desc_``, ``rep_`` and ``pt_``
   ports meet the budgets above against that delay. The clock report of the
-  final layout (``make check-clocks`` on ``final.odb``, placement-estimated
-  wires) gives:
+  final layout with its extracted parasitics (``make check-clocks
+  CLOCK_REPORT_DB=build/layout/final.odb
+  CLOCK_REPORT_SPEF=build/layout/final.spef``, layout of commit 79901a3)
+  gives:
 
   .. list-table::
      :header-rows: 1
@@ -140,31 +142,132 @@ Clocks and resets
        - spread over all registers
        - port registers from the mean
      * - ``clk`` SS
-       - 280.1 ps
-       - 252.9 to 305.5 ps
-       - within 19.3 ps
+       - 293.4 ps
+       - 263.7 to 323.9 ps
+       - within 29.7 ps
      * - ``clk`` TT
-       - 207.5 ps
-       - 189.6 to 229.0 ps
-       - within 14.7 ps
+       - 217.6 ps
+       - 196.9 to 240.8 ps
+       - within 20.6 ps
      * - ``clk`` FF
-       - 166.8 ps
-       - 152.2 to 188.1 ps
-       - within 16.5 ps
+       - 175.2 ps
+       - 158.4 to 195.1 ps
+       - within 16.8 ps
      * - ``mgmt_clk`` SS
-       - 282.9 ps
-       - 281.8 to 283.9 ps
-       - within 1.0 ps
+       - 276.0 ps
+       - 274.1 to 280.0 ps
+       - within 4.0 ps
      * - ``mgmt_clk`` FF
-       - 165.0 ps
-       - 163.0 to 166.2 ps
-       - within 2.0 ps
+       - 161.6 ps
+       - 158.5 to 163.4 ps
+       - within 3.1 ps
+
+- We clock each macro pair ahead of its registers on purpose (specification,
+  section Clock trees). The same report gives each pair's clock arrival beside
+  the mean arrival at the registers that write it (bank arbiter outputs, head
+  port) and read it (return registers). The two macros of a pair share one
+  leaf buffer.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - macros
+       - SS clock
+       - SS writers
+       - SS readers
+       - FF clock
+       - FF writers
+       - FF readers
+     * - bank 0
+       - 239.6 to 240.6 ps
+       - 293.8 ps
+       - 287.7 ps
+       - 145.9 to 146.8 ps
+       - 177.5 ps
+       - 177.1 ps
+     * - bank 1
+       - 249.4 ps
+       - 293.9 ps
+       - 305.3 ps
+       - 151.8 ps
+       - 173.7 ps
+       - 188.5 ps
+     * - bank 2
+       - 241.3 to 242.2 ps
+       - 290.7 ps
+       - 300.8 ps
+       - 145.9 to 146.7 ps
+       - 172.5 ps
+       - 178.7 ps
+     * - bank 3
+       - 240.6 to 241.6 ps
+       - 289.4 ps
+       - 295.4 ps
+       - 146.9 to 147.7 ps
+       - 167.6 ps
+       - 174.7 ps
+     * - bank 4
+       - 234.7 to 235.3 ps
+       - 291.5 ps
+       - 288.8 ps
+       - 138.4 to 139.0 ps
+       - 169.6 ps
+       - 168.2 ps
+     * - bank 5
+       - 250.1 to 250.8 ps
+       - 300.7 ps
+       - 294.9 ps
+       - 153.9 to 154.5 ps
+       - 181.4 ps
+       - 180.1 ps
+     * - bank 6
+       - 258.8 to 259.8 ps
+       - 281.9 ps
+       - 290.5 ps
+       - 150.9 to 151.7 ps
+       - 167.6 ps
+       - 170.4 ps
+     * - bank 7
+       - 252.4 to 253.5 ps
+       - 292.7 ps
+       - 291.5 ps
+       - 156.2 to 157.2 ps
+       - 176.8 ps
+       - 174.9 ps
+     * - heads 0 and 1
+       - 243.7 to 244.5 ps
+       - 295.8 ps
+       - 291.8 ps
+       - 146.3 to 147.1 ps
+       - 172.2 ps
+       - 174.6 ps
+     * - heads 2 and 3
+       - 242.6 to 243.4 ps
+       - 295.8 ps
+       - 291.8 ps
+       - 145.1 to 145.9 ps
+       - 172.2 ps
+       - 174.6 ps
+     * - heads 4 and 5
+       - 244.7 to 245.6 ps
+       - 295.8 ps
+       - 291.8 ps
+       - 147.4 to 148.3 ps
+       - 172.2 ps
+       - 174.6 ps
+     * - heads 6 and 7
+       - 261.9 to 262.8 ps
+       - 295.8 ps
+       - 291.8 ps
+       - 157.6 to 158.4 ps
+       - 172.2 ps
+       - 174.6 ps
 
 - The block keeps at least 6 ps of hold slack at SS and FF in both modes
-  (+6.1 ps at FF and +26.6 ps at SS in the whole sign-off run on the
-  closed layout). A flat timing of the chip reads hold inside a block
-  4 to 6 ps worse than the block alone, so that margin is for the chip's
-  flat timing and must not be spent on the block's own paths.
+  (+6.1 ps at FF and +14.3 ps at SS in the sign-off run on the 1.1
+  layout). A flat timing of the chip reads hold inside a block 4 to 6 ps
+  worse than the block alone, so that margin is for the chip's flat timing
+  and must not be spent on the block's own paths.
 - ``rst_n`` and ``mgmt_rst_n`` are active low and asynchronous at the pin,
   and are synchronised inside the block. Both clocks must run while either
   reset is asserted.

@@ -244,3 +244,50 @@ Eleven ports differ by more than the tolerance, for the reasons given above:
 the two reset inputs, whose bounds ignore clock latency (+147 to +258 ps), and
 seven scan outputs, where only the netlist credits the clock buffers that the
 launching and the reference register share (-18.3 to -22.3 ps).
+
+
+Release 1.1
+-----------
+
+We wrote the views of the 1.1 layout (the flow of commit 6bb2b8f, views named
+79901a3) with ``make views views-save LAYOUT_AS_IS=1`` from the build folder
+of that layout, and checked them with ``make check-abstract
+check-model-timing`` on the same folder. The release run then rebuilt all
+five views from a clean clone and found them equal (check ``rebuilt``). The
+abstract passed (1,628 pins, SIZE 304.020 x 152.010 um), and every port group
+agreed within its tolerance.
+
+======  =====  =========  ==========  ========  ==========  =================  ======
+corner  check  group      netlist ps  model ps  difference  worst port         result
+======  =====  =========  ==========  ========  ==========  =================  ======
+SS      setup  ``desc_``  105.9       107.4     +1.5        ``desc_valid``     pass
+SS      setup  ``rep_``   142.5       133.9     -8.5        ``rep_data[195]``  pass
+SS      setup  ``pt_``    176.0       161.4     -14.5       ``pt_out[42]``     pass
+SS      setup  ``reg_``   1896.3      1871.9    -24.4       ``reg_rdata[11]``  pass
+SS      setup  ``scan_``  348.4       344.6     -3.8        ``scan_in[10]``    pass
+SS      hold   ``desc_``  31.3        29.5      -1.8        ``desc_data[9]``   pass
+SS      hold   ``rep_``   43.5        38.3      -5.2        ``rep_data[145]``  pass
+SS      hold   ``pt_``    32.2        30.3      -1.9        ``pt_in[259]``     pass
+SS      hold   ``reg_``   39.9        38.8      -1.0        ``reg_req``        pass
+SS      hold   ``scan_``  36.6        34.7      -2.0        ``scan_in[12]``    pass
+FF      setup  ``desc_``  272.9       274.5     +1.6        ``desc_valid``     pass
+FF      setup  ``rep_``   283.5       274.2     -9.2        ``rep_data[195]``  pass
+FF      setup  ``pt_``    311.9       306.2     -5.7        ``pt_out[567]``    pass
+FF      setup  ``reg_``   2038.2      2024.4    -13.8       ``reg_rdata[11]``  pass
+FF      setup  ``scan_``  467.8       465.6     -2.3        ``scan_in[10]``    pass
+FF      hold   ``desc_``  16.0        14.2      -1.9        ``desc_data[37]``  pass
+FF      hold   ``rep_``   19.2        17.3      -1.9        ``rep_credit[2]``  pass
+FF      hold   ``pt_``    8.0         6.0       -1.9        ``pt_in[141]``     pass
+FF      hold   ``reg_``   14.0        13.2      -0.7        ``reg_wdata[8]``   pass
+FF      hold   ``scan_``  13.6        11.6      -2.0        ``scan_in[2]``     pass
+======  =====  =========  ==========  ========  ==========  =================  ======
+
+80 single ports differ by more than the tolerance: the two reset inputs at
+both corners, whose bounds ignore clock latency (+145 to +269 ps), and 76
+``rep_data`` outputs at SS, which read 18 to 21 ps lower through the model.
+With ``VIEW_TIMING_CRPR=0`` the netlist timing gives up its reconvergence
+credit, and only the four reset rows remain, so the ``rep_data`` difference
+is that credit, which the model cannot carry. In 1.0 it showed on seven scan
+outputs only; we did not trace why it grew on the lane outputs of this
+layout. The model is the pessimistic side, so a chip timed with it is safe at
+these ports.
