@@ -44,4 +44,12 @@ survivors (the bars allow for them):
   snapshot into the slot writes the pointer again. The splice and random
   runs passed with it on.
 
-CI runs the mutant check on every landing (about 6 minutes on this machine).
+CI runs the mutant check on every landing, on four cores beside the layout
+(12.6 minutes in the CI run of release 1.1).
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 (RTL commit 0149e68) leave the draw as it was.
+The release run at commit e1ca787 and the CI run at ba0bac7 each caught 28 of
+30 and 16 of 20, with the same six survivors as above.
