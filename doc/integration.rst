@@ -321,15 +321,16 @@ Power
   pad that feeds every M9 strap of its rail under it. A chip whose bumps
   stand elsewhere must analyse the block again with its own.
 - At the workload's activity, with 1.8 mW added per entry macro and 1.0 mW
-  per head macro, the static drop is 1.80% (12.6 mV) on VDD and 1.89%
-  (13.2 mV) on VSS. The limit of 3% per rail is shared between the levels,
-  because their drops add, and the chip must budget its own drop (bumps,
-  package and grid down to the block's M9) in the 1.1 to 1.2 points left.
-- Macro power enters the figures in two ways. The power check takes the
-  kit's typical Liberty figure for the macros (112.6 mW of the block's
-  134.9 mW at the workload, an estimate). The IR analysis adds the
-  specification's full-load figure on top of that at each macro's supply
-  pins (16 x 1.8 mW and 8 x 1.0 mW, 36.8 mW in all).
+  per head macro, the static drop is 1.78% (12.4 mV) on VDD and 1.88%
+  (13.2 mV) on VSS (release run of the 1.1 layout). The limit of 3% per rail
+  is shared between the levels, because their drops add, and the chip must
+  budget its own drop (bumps, package and grid down to the block's M9) in the
+  1.1 to 1.2 points left.
+- Macro power enters the power figure as the kit's typical Liberty figure
+  (75.8 mW) with the specification's full-load figure (16 x 1.8 mW and
+  8 x 1.0 mW, 36.8 mW in all) added, 112.6 mW of the block's 134.3 mW at the
+  workload, an estimate. The IR analysis puts the added figure at each
+  macro's supply pins.
 
 
 Two copies
