@@ -101,8 +101,8 @@ Release 1.1
 The release run of the 1.1 layout (clean clone at commit e1ca787, layout of
 79901a3) read 1.78% (12.4 mV) on VDD at a clock buffer of the tree's third
 level (192.9, 104.5 um) and 1.88% (13.2 mV) on VSS at head macro 4, against
-1.80% and 1.89% in 1.0. The grid is unchanged. The layout has 4,900 fewer
-cells and 0.6 mW less power at the workload, and the worst VDD point moved
+1.80% and 1.89% in 1.0. The grid is unchanged. The layout has 4,155 fewer
+placed cells and 0.6 mW less power at the workload, and the worst VDD point moved
 from a bank arbiter flop to a clock buffer nearby.
 
 .. image:: pictures/drop_VDD_79901a3.png
