@@ -27,3 +27,7 @@ gate_groups,2026-12-21,0149e68,final,-0.3792,-16.230,0.0070,,4371,,102467,clock 
 hold_grt,2026-12-21,e207e80,final,0.0460,0.000,0.0061,0,0,,88966,hold repaired once at global route and aimed at the margin: 2700 hold buffers; one rep_credit register 68.4 ps ahead of the mean at SS fails the clock report; see Hold repair (Release 1.1)
 take_back,2026-12-21,e207e80,final,0.0463,0.000,0.0063,0,0,,90242,planned-skew moves taken back when past their target: 3137 hold buffers (692 at macro inputs); ECO figures; flow uncommitted; see Hold repair (Release 1.1)
 floor,2026-12-21,6bb2b8f,final,0.0518,0.000,0.0062,0,0,,89804,moves taken back only at their floor: 2691 hold buffers and port registers within 29.7 ps of the mean; the 1.1 layout (views of 79901a3); see Hold repair (Release 1.1)
+ci_dry_run_1_1,2026-12-21,ba0bac7,CI,,,,,,,,.ci/run in a clean clone with an empty home as one parallel make: 14 steps passed in 27.3 minutes (the final stage built as a prerequisite); see Continuous integration time
+record_1_1,2026-12-21,8335b36,sign-off,0.0578,0.000,0.0061,,,13820.1,89804,signoff --only bench size placement routing slack power goals --record on the clean clone: 7 passed; wrote runs/signoff.csv (commit e1ca787); see Sign-off (Release 1.1)
+release_1_1,2026-12-21,e1ca787,sign-off,0.0578,0.000,0.0061,0,0,13820.1,89804,make signoff --release in the same clone: SIGNOFF PASS with 30 passed and nothing open; views rebuilt equal; all 23 record figures agree; see Sign-off (Release 1.1)
+drc_seeds_1_1,2026-12-21,e1ca787,sign-off,,,,,0,,,drc with --seed 2 and --seed 3 on the 1.1 GDS: both PASS with 0 markers beyond the stock classes; 217 of 496 windows with the release run's draw; see Sign-off (Release 1.1)

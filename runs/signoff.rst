@@ -352,7 +352,71 @@ final GDS (SHA-256 ``167e4e03``) we ran it in the fourth run with the default
 seed and alone with ``--seed 2`` and ``--seed 3``, each with its own
 ``--out``. Each passed with 0 markers beyond the stock classes (91,682,
 91,392 and 92,269 stock markers). Together they read 218 different windows,
-44% of the die. ``make record-drc`` lists every window:
+44% of the die. ``make record-drc`` listed every window in the 1.0 record.
+
+Release 1.1
+-----------
+
+The 1.1 layout (flow of commit 6bb2b8f, views named 79901a3) was signed off
+in one clean clone, beside the project's lock folder. Its CI
+run (``.ci/run`` at commit ba0bac7, 27.3 minutes) built the layout from the
+clean checkout, with the same DEF (SHA-256 ``b16edf94``) as the build folder
+that the committed views came from.
+
+A first ``make signoff SIGNOFF_FLAGS="--release --record"`` stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the figures were recorded in a run of their own. ``signoff run --only
+bench,size,placement,routing,slack,power,goals --record`` on the same clone at
+commit 8335b36 (21 minutes) wrote the 19 figures of those checks into
+``runs/signoff.csv`` (commit e1ca787). The constraint audit's four figures
+(exceptions, excepted and timed endpoints, the longest bound) were not part
+of that run and stayed as 1.0 recorded them.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in the same clone
+after pulling e1ca787, which changes only ``runs/signoff.csv``. Make found the
+layout current and built the GDS and the views, and the command then ran
+whole::
+
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  rebuilt      5 of 5 items passed, 12 s
+    PASS  slack        36 of 36 items passed, 982 s
+    PASS  ir           2 of 2 items passed, 2479 s
+    PASS  sdc          23 of 23 items passed, 4371 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Worst slack of the release run, in ps:
+
+=====  ========  ========  ========  =======  =======  =======
+mode   setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+=====  ========  ========  ========  =======  =======  =======
+func   +57.8     +214.6    +273.2    +14.3    +11.8    +6.1
+shift  +4,824    +4,884    +4,916    +14.3    +11.8    +6.1
+=====  ========  ========  ========  =======  =======  =======
+
+The worst setup path is now a walker's request into a bank arbiter's
+``macro_row`` (H0 issue), and the read path (H2), which limited 1.0 at
++38.4 ps, gained from the earlier macro clocks. The worst hold end at FF is
+still a bank arbiter's write data into a macro input (bank 6, the pair with
+the smallest planned lead). The static drop is 1.78% on VDD and 1.88% on VSS
+(IR drop, section Release 1.1).
+
+DRC sample of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run read the default draw of 100 windows, and two runs of the
+drc check alone (``make drc-seeds``, each with its own ``--out``) read the
+draws of ``--seed 2`` and ``--seed 3`` on the same GDS (SHA-256
+``94ecc250``). Each passed with 0 markers beyond the stock classes (90,357,
+90,592 and 91,695 stock markers). Together they read 217 of the die's 496
+windows (44%). These are the seeds that 1.0 read, so the union has not grown
+yet. A run with ``--seed 4`` was under way when we recorded this, and seeds 5
+to 8 are still to run, so the three quarters that release 1.1 asks for are
+not reached. ``flow/drc_windows.py`` lists the windows that each run read
+but does not yet list the windows that no run read.
 
 .. include:: drc_windows.rst
 
