@@ -58,6 +58,36 @@ stands out in either drop map: the worst points are now the band's foot over
 the head row on VDD and a head macro on VSS (see *Static IR drop in the north
 band*).
 
+Release 1.1 (79901a3)
+---------------------
+
+We drew the 1.1 layout from its build folder, and the drop maps from the
+release run in the clean clone, with::
+
+    make picture-units picture-congestion LAYOUT_DIR=<layout> PICTURE_RUN=79901a3
+    make picture-drop SIGNOFF_DIR=<release run> PICTURE_RUN=79901a3
+
+The unit picture shows the same regions as in 1.0. The congestion map reads
+116.7% at its worst gcell (158.2, 147.3 um) and 2,377 gcells over 100%
+(1.68% of the die), against 118% and 1.2% in 1.0. The drop maps read 1.78% on
+VDD and 1.88% on VSS.
+
+.. figure:: pictures/units_79901a3.png
+
+   Routed cells by unit, layout of commit 79901a3.
+
+.. figure:: pictures/congestion_79901a3.png
+
+   Global route congestion on M2 to M7, layout of commit 79901a3.
+
+.. figure:: pictures/drop_VDD_79901a3.png
+
+   Static drop on VDD, release run of the 1.1 layout.
+
+.. figure:: pictures/drop_VSS_79901a3.png
+
+   Static drop on VSS, release run of the 1.1 layout.
+
 First pictures (d7af5fa)
 ------------------------
 
