@@ -407,16 +407,16 @@ the smallest planned lead). The static drop is 1.78% on VDD and 1.88% on VSS
 DRC sample of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run read the default draw of 100 windows, and two runs of the
+The release run read the default draw of 100 windows, and three runs of the
 drc check alone (``make drc-seeds``, each with its own ``--out``) read the
-draws of ``--seed 2`` and ``--seed 3`` on the same GDS (SHA-256
+draws of ``--seed 2``, ``3`` and ``4`` on the same GDS (SHA-256
 ``94ecc250``). Each passed with 0 markers beyond the stock classes (90,357,
-90,592 and 91,695 stock markers). Together they read 217 of the die's 496
-windows (44%). These are the seeds that 1.0 read, so the union has not grown
-yet. A run with ``--seed 4`` was under way when we recorded this, and seeds 5
-to 8 are still to run, so the three quarters that release 1.1 asks for are
-not reached. ``flow/drc_windows.py`` lists the windows that each run read
-but does not yet list the windows that no run read.
+90,592, 91,695 and 91,302 stock markers). Together they read 248 of the die's
+496 windows (50%). Seeds 2 and 3 are the draws that 1.0 read, so only seed 4
+added windows. Runs of seeds 5 to 7 were started and stopped unfinished,
+because each takes 35 to 50 minutes beside other work, so the three quarters
+that release 1.1 asks for are not reached. ``flow/drc_windows.py`` lists the
+windows that each run read but does not yet list the windows that no run read.
 
 .. include:: drc_windows.rst
 

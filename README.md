@@ -61,7 +61,7 @@ column says otherwise.
 | scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops, flushed in simulation | own checks in the CI run at ba0bac7 |
 | pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks in the CI run at ba0bac7 |
 | clock gating throughout | every ungated register listed with its reason | 76.55% of registers behind a gate, 85.14% without the pass-through; every ungated register has a design reason | own checks (runs/own_checks.rst) |
-| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 217 of 496 windows (three seeds); LVS clean | release run; drc seed runs (runs/drc_windows.rst) |
+| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 248 of 496 windows (four seeds); LVS clean | release run; drc seed runs (runs/drc_windows.rst) |
 | hand-off models against the netlist | each port group within 5 ps or 2% of the period | not run on the 1.1 layout | `make check-abstract check-model-timing` (runs/views.rst, 1.0) |
 | line and branch coverage | at least 90% | 99.3% lines, 98.9% branches | release run |
 | mutants caught | 85% of 30, 70% of 20 | 93.3%, 80.0% | release run (runs/mutants.rst) |
@@ -73,12 +73,11 @@ scan chains, the pass-through, the outline, and CI time.
 
 Open:
 
-- The sampled DRC has read 217 of the die's 496 windows on the 1.1 GDS, in
-  the draws of the default seed and seeds 2 and 3, the same draws that 1.0
-  read. Release 1.1 asks for three quarters. A run with seed 4 was under way
-  at this commit, and `make drc-seeds` runs seeds 2 to 8 in turn; each takes
-  45 to 50 minutes beside other work. The list of windows that no run read is
-  not generated yet.
+- The sampled DRC has read 248 of the die's 496 windows on the 1.1 GDS, in
+  the draws of the default seed and seeds 2 to 4 (seeds 2 and 3 are the draws
+  that 1.0 read). Release 1.1 asks for three quarters, about seven draws.
+  `make drc-seeds` runs the seeds in turn, each in 35 to 50 minutes beside
+  other work. The list of windows that no run read is not generated yet.
 - Hold at FF has 1.1 ps beyond the +5 ps kept for the chip, as in 1.0. The
   worst end is a bank arbiter's write data into bank 6's macro, the pair with
   the smallest planned lead.
@@ -124,7 +123,7 @@ every 1.0 target, and changes the following.
 | power at the workload | 134.886 mW | 134.27 mW |
 | registers behind a gate | 75.69% | 76.55% |
 | IR drop VDD / VSS | 1.80% / 1.89% | 1.78% / 1.88% |
-| DRC windows read | 218 of 496 | 217 of 496 (the same three seeds) |
+| DRC windows read | 218 of 496 | 248 of 496 (four seeds) |
 | CI time | 61 min | 27.3 min |
 
 The views of 1.1:
