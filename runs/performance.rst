@@ -26,7 +26,7 @@ holds the table, and ``make performance-record`` writes it below.
 
 .. table written by tb/performance.py from build/performance/performance.tsv, do not edit
 
-Measured at commit ``3d8dc09`` with ``make performance``.
+Measured at commit ``0ae41b6`` with ``make performance``.
 
 =======  ==============  ========  =====  ===  ==========  ======
 Walkers  Copies a cycle  Expected  Ratio  Hop  First copy  Result
@@ -87,11 +87,12 @@ PERFORMANCE_WALKERS=12 PERFORMANCE_LATENCY_WALKERS=12`` at ``3d8dc09``)::
     ERROR cycle 39902 op 746: ID register reads 474d010c
     performance: FAIL at 1 of 1 walker counts, table build/performance-12/performance.tsv
 
-We also ran all ten bench runs at every count, at commit ``3d8dc09``, with
-``make performance PERFORMANCE_DIR=build/performance-all`` and
-``PERFORMANCE_RUNS`` listing each of the 50 pairs (about 70 seconds). The
-latency run gave a hop of 5 and a first copy of 8 at every count. 49 of the 50
-runs passed. The miss is the errors run at 16 walkers::
+We also ran all ten bench runs at every count, at commit ``3d8dc09`` and again
+on the 1.1 RTL at commit ``0ae41b6``, with ``make performance
+PERFORMANCE_DIR=build/performance-all`` and ``PERFORMANCE_RUNS`` listing each
+of the 50 pairs (about 60 seconds on three cores). Both times the latency run
+gave a hop of 5 and a first copy of 8 at every count, and 49 of the 50 runs
+passed. The miss is the errors run at 16 walkers, the same at both commits::
 
     TEST walk limit on every walker (cycle 29454)
     ERROR cycle 95295 op 154: watchdog: operation 154 stalled for 60000 cycles

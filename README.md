@@ -46,9 +46,9 @@ column says otherwise.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| hop latency, uncontended | at most 5 cycles | 5 (at 40 and 48 walkers) | testbench `test=latency`: release run at 48; `make performance` at 3d8dc09 (1.0 RTL) at 40 |
-| first-copy latency, uncontended | at most 9 cycles | 8 (at 40 and 48 walkers) | testbench `test=latency`: release run at 48; `make performance` at 3d8dc09 (1.0 RTL) at 40 |
-| sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 at 40 and 48 (4.000 copies a cycle); 1.80, 1.63, 1.25 at 16, 24, 32 | testbench `test=workload`: release run at 48; `make performance` at 3d8dc09 (1.0 RTL) at 16 to 40 (runs/performance.rst) |
+| hop latency, uncontended | at most 5 cycles | 5 (at 40 and 48 walkers) | testbench `test=latency`: release run at 48; `make performance` at 0ae41b6 at 40 |
+| first-copy latency, uncontended | at most 9 cycles | 8 (at 40 and 48 walkers) | testbench `test=latency`: release run at 48; `make performance` at 0ae41b6 at 40 |
+| sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 at 40 and 48 (4.000 copies a cycle); 1.80, 1.63, 1.25 at 16, 24, 32 | testbench `test=workload`: release run at 48; `make performance` at 0ae41b6 at 16 to 40 (runs/performance.rst) |
 | synthesized cells | about 85,000 (lock: at most 146,000) | 72,415 at 48 walkers, the largest legal count; 89,804 placed | sign-off size check; `make record-hold` (runs/hold_census.rst) |
 | setup, SS 0.63 V 100 C, 5% OCV, 27 ps | slack at least 0 | +57.8 ps func, +4.82 ns shift; +214.6 / +273.2 ps func at TT / FF | record run at 8335b36 |
 | hold at SS and FF, 8 ps | slack at least 0; +5 ps kept for the chip | +6.1 ps at FF, +14.3 ps at SS, both modes | record run at 8335b36 |
@@ -62,7 +62,7 @@ column says otherwise.
 | pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks in the CI run at ba0bac7 |
 | clock gating throughout | every ungated register listed with its reason | 76.55% of registers behind a gate, 85.14% without the pass-through; every ungated register has a design reason | own checks (runs/own_checks.rst) |
 | routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 248 of 496 windows (four seeds); LVS clean | release run; drc seed runs (runs/drc_windows.rst) |
-| hand-off models against the netlist | each port group within 5 ps or 2% of the period | not run on the 1.1 layout | `make check-abstract check-model-timing` (runs/views.rst, 1.0) |
+| hand-off models against the netlist | each port group within 5 ps or 2% of the period | every group within it at SS and FF; 80 single ports beyond, the model on the pessimistic side | `make check-abstract check-model-timing` on the 1.1 layout (runs/views.rst, Release 1.1) |
 | line and branch coverage | at least 90% | 99.3% lines, 98.9% branches | release run |
 | mutants caught | 85% of 30, 70% of 20 | 93.3%, 80.0% | release run (runs/mutants.rst) |
 
@@ -87,9 +87,9 @@ Open:
 - The hand-off models read 76 lane outputs about 21 ps lower than the netlist
   at SS, the netlist's reconvergence credit. The model is the pessimistic
   side (runs/views.rst).
-- `make performance` at 16 to 40 walkers was not run again on the 1.1 RTL,
-  whose change adds clock gates only. The release run's bench at 48 walkers
-  gave the same cycle counts as 1.0.
+- The bench's errors run at 16 walkers stops on its own watchdog, at 1.0 and
+  1.1 alike, because the 48 walk-limit walks take three rounds there. It
+  stays a listed miss of runs/performance.rst, with the bench unchanged.
 
 ## Release 1.1
 
