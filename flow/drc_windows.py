@@ -53,6 +53,45 @@ def window_cell(job):
     return (die.left, die.bottom, width, height, columns, rows), cell
 
 
+def macro_boxes(def_path, lef_paths):
+    # Macro outlines from the placed components, in um
+    sizes = {}
+    for lef in lef_paths:
+        with open(lef) as text:
+            name = None
+            for line in text:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    if not sizes:
+        sys.exit("drc-windows: no macro size in " + " ".join(lef_paths))
+    boxes = []
+    scale = None
+    placed = re.compile(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(def_path) as text:
+        for line in text:
+            if scale is None:
+                units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if units:
+                    scale = float(units.group(1))
+                continue
+            found = placed.match(line)
+            if found and found.group(1) in sizes:
+                width, height = sizes[found.group(1)]
+                if found.group(4) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x = int(found.group(2)) / scale
+                y = int(found.group(3)) / scale
+                boxes.append(db.DBox(x, y, x + width, y + height))
+            if line.startswith("END COMPONENTS"):
+                break
+    if not boxes:
+        sys.exit(f"drc-windows: no placed macro in {def_path}")
+    return boxes
+
+
 def markers(path):
     with open(path) as report:
         text = report.read()
@@ -93,6 +132,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--text", required=True, help="the sentence that names the layout")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--def", dest="def_path", required=True, help="the final DEF, for the macros")
+    parser.add_argument("--lef", nargs="+", required=True, help="the macros' LEF files")
     args = parser.parse_args()
 
     # READ EACH RUN
@@ -137,6 +178,18 @@ def main():
     reads = collections.Counter(cell for _, found in runs for cell in found)
     never = [(c, r) for r in range(rows) for c in range(columns) if (c, r) not in reads]
 
+    # Windows more than half covered by macros
+    macros = macro_boxes(args.def_path, args.lef)
+    over_macros = set()
+    for r in range(rows):
+        for c in range(columns):
+            window = db.DBox(left + c * width, bottom + r * height, left + (c + 1) * width, bottom + (r + 1) * height)
+            covered = sum((window & box).area() for box in macros if window.overlaps(box))
+            if 2 * covered > window.area():
+                over_macros.add((c, r))
+    draws_macro = sum(n for cell, n in reads.items() if cell in over_macros)
+    draws_other = sum(n for cell, n in reads.items() if cell not in over_macros)
+
     def centre(cell):
         return f"({left + (cell[0] + 0.5) * width:.1f}, {bottom + (cell[1] + 0.5) * height:.1f})"
 
@@ -158,10 +211,28 @@ def main():
         rows_out.append(("never read", str(len(never)), "", ""))
         table(out, rows_out)
 
+        # OVER THE MACROS
+        others = columns * rows - len(over_macros)
+        out.write(".. table:: Windows over the macros and elsewhere\n\n")
+        table(out, [("windows", "count", "read", "never read", "reads in all runs", "reads a window"),
+                    ("more than half over macros", str(len(over_macros)),
+                     str(sum(1 for cell in reads if cell in over_macros)),
+                     str(sum(1 for cell in never if cell in over_macros)),
+                     str(draws_macro), f"{draws_macro / max(len(over_macros), 1):.2f}"),
+                    ("the others", str(others),
+                     str(sum(1 for cell in reads if cell not in over_macros)),
+                     str(sum(1 for cell in never if cell not in over_macros)),
+                     str(draws_other), f"{draws_other / max(others, 1):.2f}")])
+
         # MAP
         out.write("Runs that read each window, north at the top and west at the left (a dot for none)::\n\n")
         for r in reversed(range(rows)):
             line = "".join(str(min(reads[(c, r)], 9)) if reads[(c, r)] else "." for c in range(columns))
+            out.write(f"    {r:2d}  {line}\n")
+        out.write("\n")
+        out.write("Windows more than half over macros (M)::\n\n")
+        for r in reversed(range(rows)):
+            line = "".join("M" if (c, r) in over_macros else "." for c in range(columns))
             out.write(f"    {r:2d}  {line}\n")
         out.write("\n")
 
@@ -172,13 +243,6 @@ def main():
             out.write("    " + "   ".join(cells[start:start + 4]) + "\n")
         out.write("\n")
 
-        # EACH RUN
-        for name, found in runs:
-            out.write(f"Windows of {name} (column, row: markers)::\n\n")
-            cells = [f"{c:2d}, {r:2d}: {found[(c, r)]:5d}" for c, r in sorted(found, key=lambda k: (k[1], k[0]))]
-            for start in range(0, len(cells), 6):
-                out.write("    " + "   ".join(cells[start:start + 6]) + "\n")
-            out.write("\n")
     print(f"drc-windows: {len(reads)} of {columns * rows} windows read, {len(never)} never, written to {args.out}")
 
 

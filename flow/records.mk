@@ -30,7 +30,9 @@ record-power:
 
 # Windows that the sampled DRC of each run read: NAME=FOLDER of a sign-off output, one per run
 DRC_RUNS ?= default=$(SIGNOFF_OUT)
+DRC_RECORD_JOBS ?= 4
 
 record-drc:
 	$(PYTHON) $(FLOW_DIR)/drc_windows.py $(addprefix --run ,$(DRC_RUNS)) --text "$(RECORD_RUN)" \
+	  --def $(LAYOUT_DIR)/final.def --lef $(MACRO_LEFS) --jobs $(DRC_RECORD_JOBS) \
 	  --out $(RECORD_DIR)/drc_windows.rst
