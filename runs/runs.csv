@@ -30,4 +30,4 @@ floor,2026-12-21,6bb2b8f,final,0.0518,0.000,0.0062,0,0,,89804,moves taken back o
 ci_dry_run_1_1,2026-12-21,ba0bac7,CI,,,,,,,,.ci/run in a clean clone with an empty home as one parallel make: 14 steps passed in 27.3 minutes (the final stage built as a prerequisite); see Continuous integration time
 record_1_1,2026-12-21,8335b36,sign-off,0.0578,0.000,0.0061,,,13820.1,89804,signoff --only bench size placement routing slack power goals --record on the clean clone: 7 passed; wrote runs/signoff.csv (commit e1ca787); see Sign-off (Release 1.1)
 release_1_1,2026-12-21,e1ca787,sign-off,0.0578,0.000,0.0061,0,0,13820.1,89804,make signoff --release in the same clone: SIGNOFF PASS with 30 passed and nothing open; views rebuilt equal; all 23 record figures agree; see Sign-off (Release 1.1)
-drc_seeds_1_1,2026-12-21,e1ca787,sign-off,,,,,0,,,drc with --seed 2; 3 and 4 on the 1.1 GDS: all PASS with 0 markers beyond the stock classes; 248 of 496 windows with the release run's draw; see Sign-off (Release 1.1)
+drc_seeds_1_1,2026-12-21,e1ca787,sign-off,,,,,0,,,drc with --seed 2 to 29 on the 1.1 GDS: all PASS with 0 markers beyond the stock classes; 376 of 496 windows with the release run's draw; 120 never read (97 over the macros); see Sign-off (Release 1.1)

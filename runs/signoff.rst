@@ -407,16 +407,25 @@ the smallest planned lead). The static drop is 1.78% on VDD and 1.88% on VSS
 DRC sample of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run read the default draw of 100 windows, and three runs of the
-drc check alone (``make drc-seeds``, each with its own ``--out``) read the
-draws of ``--seed 2``, ``3`` and ``4`` on the same GDS (SHA-256
-``94ecc250``). Each passed with 0 markers beyond the stock classes (90,357,
-90,592, 91,695 and 91,302 stock markers). Together they read 248 of the die's
-496 windows (50%). Seeds 2 and 3 are the draws that 1.0 read, so only seed 4
-added windows. Runs of seeds 5 to 7 were started and stopped unfinished,
-because each takes 35 to 50 minutes beside other work, so the three quarters
-that release 1.1 asks for are not reached. ``flow/drc_windows.py`` lists the
-windows that each run read but does not yet list the windows that no run read.
+The drc check reads 100 of the die's 496 windows a run, drawn by a seed. The
+release run read the default draw, and 28 runs of the drc check alone
+(``signoff run --only drc --seed N``, each with its own ``--out``, as ``make
+drc-seeds`` runs them) read the draws of seeds 2 to 29 on the same GDS
+(SHA-256 ``94ecc250``). We ran up to five of them side by side at ``-j 3``,
+and each took 41 to 55 minutes. All 29 runs passed with 0 markers beyond the
+stock classes (87,234 to 94,408 stock markers a run). Together they read 376
+of the 496 windows (76%), and 120 windows were never read. Runs of seeds 5 to
+7 that were stopped unfinished before the first landing of 1.1 are not
+counted. They were run again in full.
+
+The draws rarely take a window over the macros. The 150 windows that lie more than half
+over macros hold no cells, because the macros are black boxes in the GDS, only
+the wires and straps above them and the pins at their edges. Each of them was
+read 0.75 times on average over the 29 runs, against 8.06 times for each of the
+other 346 windows. Of the 120 windows never read, 97 lie over the macros and
+23 are narrow strips between them, mostly the bank channels. Seeds 2 and 3
+drew the same windows on the 1.0 GDS. ``flow/drc_windows.py`` places each window on the check's grid,
+counts the reads and lists the windows that no run read (``make record-drc``).
 
 .. include:: drc_windows.rst
 

@@ -61,7 +61,7 @@ column says otherwise.
 | scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops, flushed in simulation | own checks in the CI run at ba0bac7 |
 | pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks in the CI run at ba0bac7 |
 | clock gating throughout | every ungated register listed with its reason | 76.55% of registers behind a gate, 85.14% without the pass-through; every ungated register has a design reason | own checks (runs/own_checks.rst) |
-| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 248 of 496 windows (four seeds); LVS clean | release run; drc seed runs (runs/drc_windows.rst) |
+| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 376 of 496 windows (29 draws); LVS clean | release run; drc runs with seeds 2 to 29 (runs/drc_windows.rst) |
 | hand-off models against the netlist | each port group within 5 ps or 2% of the period | every group within it at SS and FF; 80 single ports beyond, the model on the pessimistic side | `make check-abstract check-model-timing` on the 1.1 layout (runs/views.rst, Release 1.1) |
 | line and branch coverage | at least 90% | 99.3% lines, 98.9% branches | release run |
 | mutants caught | 85% of 30, 70% of 20 | 93.3%, 80.0% | release run (runs/mutants.rst) |
@@ -69,15 +69,14 @@ column says otherwise.
 Closed: function, latency and rate, walker count, clock gating throughout,
 setup and hold in both modes at every corner with 6 ps of hold kept for the
 chip, the hold buffer target, electrical, clocks, routing, LVS, static IR drop,
-scan chains, the pass-through, the outline, and CI time.
+scan chains, the pass-through, the outline, CI time, and the sampled DRC over
+three quarters of the die's windows.
 
 Open:
 
-- The sampled DRC has read 248 of the die's 496 windows on the 1.1 GDS, in
-  the draws of the default seed and seeds 2 to 4 (seeds 2 and 3 are the draws
-  that 1.0 read). Release 1.1 asks for three quarters, about seven draws.
-  `make drc-seeds` runs the seeds in turn, each in 35 to 50 minutes beside
-  other work. The list of windows that no run read is not generated yet.
+- 120 of the die's 496 windows were never read by the sampled DRC in 29
+  draws. 97 of them lie over the macros, which the draws rarely take, and the
+  rest are strips between macros (runs/drc_windows.rst has the map).
 - Hold at FF has 1.1 ps beyond the +5 ps kept for the chip, as in 1.0. The
   worst end is a bank arbiter's write data into bank 6's macro, the pair with
   the smallest planned lead.
@@ -123,7 +122,7 @@ every 1.0 target, and changes the following.
 | power at the workload | 134.886 mW | 134.27 mW |
 | registers behind a gate | 75.69% | 76.55% |
 | IR drop VDD / VSS | 1.80% / 1.89% | 1.78% / 1.88% |
-| DRC windows read | 218 of 496 | 248 of 496 (four seeds) |
+| DRC windows read | 218 of 496 | 376 of 496 (29 draws) |
 | CI time | 61 min | 27.3 min |
 
 The views of 1.1:
@@ -190,6 +189,6 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make check-views-bad` | each view check on spoiled inputs, which must fail |
 | `make pictures`, `make pictures-keep PICTURE_RUN=X` | pictures of the routed cells by unit, the global route congestion and the static drop of each rail, in build/pictures, and their copies in runs/pictures |
 | `make final-timing` | the final layout timed one mode and corner a session as sign-off times it, into build/layout/reports/final_timing.tsv |
-| `make records` | the worst paths, the flow against sign-off, the hold buffer census and the power by group of the newest layout and sign-off run, for runs/; `make record-drc` lists the drc windows of several runs |
+| `make records` | the worst paths, the flow against sign-off, the hold buffer census and the power by group of the newest layout and sign-off run, for runs/; `make record-drc` places the drc windows of several runs on the die's grid and lists those that no run read |
 | `make drc-seeds` | further draws of the sampled DRC on the final GDS, one sign-off run a seed (`DRC_SEEDS`) |
 | `make signoff` | the layout to GDS and the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), then the routed-design gate, clock report and own checks |
