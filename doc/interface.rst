@@ -316,8 +316,8 @@ Register map
    * - 0x00
      - ID
      - RO
-     - [31:16] 0x474D, [15:8] version 1, [7:0] ``WALKERS``
-       (0x474D0130 at 48 walkers)
+     - [31:16] 0x474D, [15:8] version 2, [7:0] ``WALKERS``
+       (0x474D0230 at 48 walkers). Release 1.1 reads version 1.
    * - 0x04
      - CMD
      - WO, reads 0
@@ -449,7 +449,7 @@ walks the chain.
    * - 7
      - READ_COUNTER
      - [3:0] index
-     -
+     - [0] clear
      -
      - counter value
      -
@@ -485,8 +485,16 @@ Argument bits that are not listed are ignored.
   injection. A mask with one bit set gives a correctable word and one with
   two bits set an uncorrectable one. If the word read is already
   uncorrectable, the command ends with code 4 and writes nothing.
-- **READ_COUNTER** returns the counter of the given index. An index above 11
-  ends with code 7.
+- **READ_COUNTER** returns the counter of the given index. With ARG1 bit 0
+  set it is a clearing read: the counter is returned and set to zero at one
+  ``clk`` edge, and the events counted at that edge stay in the new value.
+  The values that successive clearing reads of one counter return therefore
+  add up, modulo 2^32, to every event since the counter was last cleared, with
+  none lost or counted twice. The sum is exact when the reads come closer
+  together than the counter takes to wrap (about 0.95 s for counter 3 at four
+  copies a cycle, 0.48 s for counters 6 and 7), and a reset breaks it as
+  section Resets says. With ARG1 bit 0 clear the counter is only read. An index
+  above 11 ends with code 7 and clears nothing.
 - **SET_CREDITS** sets the four lanes' credit counters to the given count
   (see Where requests meet).
 - **READ_FREE** returns the state of a bank's free list. The pointer is not
@@ -528,14 +536,16 @@ a later DELETE is released to it.
      - The opcode was 0 or above 9. Nothing was done.
    * - 7
      - BAD_ARGUMENT
-     - An argument was out of range (READ_COUNTER index above 11).
+     - An argument was out of range (READ_COUNTER index above 11). No
+       counter is cleared, and the command counts in counter 11.
 
 
 Counters
 --------
 
-Each counter is 32 bits, wraps, is read with READ_COUNTER and is cleared by a
-core reset.
+Each counter is 32 bits, wraps, is read with READ_COUNTER, and is cleared by a
+core reset and by a clearing READ_COUNTER of its own index. A clearing read
+of one counter leaves the other eleven as they are.
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +603,9 @@ A core reset (``rst_n`` low) is seen at the ports as follows.
 - STATUS shows core down from shortly after ``rst_n`` falls until the tables
   are initialised. A running command ends with code 5. A CMD write in that
   time is refused with code 1.
+- A clearing READ_COUNTER that the reset ends returns nothing (code 5), and
+  every counter reads 0 after the reset, whether or not the clear had taken
+  place.
 
 A management reset (``mgmt_rst_n`` low) is seen as follows.
 
@@ -603,7 +616,9 @@ A management reset (``mgmt_rst_n`` low) is seen as follows.
   port is out of its synchronised reset.
 - The registers read their reset values. A command that was running goes on
   in the core, changes the table and loses its result. Until it ends, STATUS
-  shows core busy and CMD writes are refused.
+  shows core busy and CMD writes are refused. A clearing READ_COUNTER that
+  runs on through the reset still clears its counter, and the value it read
+  is lost with the result.
 - Descriptors, copies, credits and counters are not affected.
 
 Both resets low together are the power-up reset. It does all of the above and
@@ -683,8 +698,14 @@ Where requests meet
    * - CORRUPT_HEAD or CORRUPT_ENTRY on a word that a walk reads.
      - The walk reads the old or the new word. An uncorrectable entry ends
        the walk and an uncorrectable head drops the descriptor, both counted.
-   * - READ_COUNTER and an event in the same cycle.
+   * - READ_COUNTER without the clear flag and an event in the same cycle.
      - Whether the event is included is free.
+   * - A clearing READ_COUNTER and an event of that counter in the same
+       cycle.
+     - The event is counted exactly once, either in the value returned or in
+       the value that the counter keeps after the clear. Which of the two is
+       free. The sum of the values returned by successive clearing reads,
+       plus a final read, equals the number of events.
    * - A descriptor or a credit in the first cycle after a core reset.
      - The descriptor waits, because ``desc_ready`` stays low through the
        initialisation. The credit is counted.

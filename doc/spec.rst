@@ -11,7 +11,8 @@ being walked.
 
 The block is built flat in ASAP7 with a 1.125 GHz core clock (``clk``), a
 250 MHz management clock (``mgmt_clk``) that is asynchronous to it, 24 SRAM
-macros and about 85,000 standard cells. Its ports, registers and commands, and
+macros and about 85,000 standard cells in the estimate, built as 72,415
+synthesised cells at 48 walkers. Its ports, registers and commands, and
 what is seen at them, are specified in *Grayling-MGT interface*.
 
 
@@ -55,7 +56,9 @@ The walker count ``WALKERS`` sets the area. We planned 40 walkers, and the
 design is correct for any value from 16 to 48. The first synthesis gave 62,117
 cells at 40 walkers and about 1,370 cells for each further walker, so the
 planned 85,000 cells would need about 57. We build the design with 48, the
-largest legal value, which gives 72,567 cells. At 48 walkers the walkers ask
+largest legal value, which gave 72,567 cells at the first synthesis at that
+size and 72,415 in the release 1.1 netlist (sign-off's size count, buffers
+and ties aside). At 48 walkers the walkers ask
 for about ten reads a cycle, and the sustained rate is bound by the four lanes.
 
 
@@ -973,6 +976,67 @@ limits a single group to about L/6 copies a cycle (about 1.4 for 8-entry
 chains). The single-group figure is reported by test=single_group and is not a
 target. The workload run also gives the activity for the power analysis. The
 measured figures are to be entered from runs/ (see the README's results table).
+
+
+Release 1.2: clearing counter reads
+-----------------------------------
+
+Release 1.2 adds a clear flag to READ_COUNTER and sets the ID version to 2
+(*Grayling-MGT interface*, sections Commands, Counters and Register map). It
+is built as a functional ECO on the signed-off layout of release 1.1, whose
+RTL, constraints, bench and scripts stay frozen, so that make still rebuilds
+the 1.1 database.
+
+Logic
+~~~~~
+
+- The splice engine drives ``counter_clear`` in its one-cycle counter state
+  when the index is below 12 and ARG1 bit 0 is set. At the edge that ends the
+  state, the result register takes the counter's value and the counter named
+  by the index takes its registered increment in place of the sum.
+- The clear joins the enable of that counter's clock gate, so a counter with
+  no event in the clearing cycle is still cleared.
+- The ID read takes version 2 in bits 15 to 8.
+- No register, port or clock is added. The command word already carries ARG1
+  to the core, and the result path is that of 1.1.
+
+The clear is decoded from the splice engine's state and argument registers and
+goes to the twelve counters in the north band, a path of one core cycle.
+Because events reach the counters through a register stage, an event that
+arrives at the clearing edge is in the increment register and lands in the new
+value, so each event is counted once.
+
+ECO plan
+~~~~~~~~
+
+The change is kept as two patches, one for the RTL and one for the reference
+model, the testbench and its cases. Make applies both to a copy of the
+sources under the build folder. The ECO then runs on the 1.1 database:
+
+1. The patched RTL is synthesised with the 1.1 synthesis script.
+2. An equivalence run of the patched RTL against the 1.1 netlist, register by
+   register, lists the registers and clock gate enables whose next state
+   changed. We expect the 384 counter bits, the 12 counter clock gate enables
+   and ``reg_rdata`` bits 8 and 9 of the ID read. A run that lists nothing
+   stops the ECO.
+3. The fan-in cone of each listed point is copied from the new netlist into
+   the database, up to the registers, macros and ports that bound it. The cone
+   takes its inputs from the same registers of the 1.1 database, which keep
+   their names, and the listed points are moved onto the copied logic. Gates
+   of 1.1 that then drive nothing are removed.
+4. The new cells are placed with every other cell locked, every net whose pins
+   changed is routed again incrementally, and the rest of the wiring stays.
+5. The 1.1 timing ECO stage repairs setup, hold, slew and load on the
+   extracted layout, with its own locks, and the final stage adds fill and
+   writes the GDS.
+
+The ECO has its own sign-off configuration with the locked limits and a
+frozen check against the 1.1 DEF. Ports, pin shapes and order, outline, clock
+tree and placement are kept. The cells that the cone removes are the only
+exceptions to the placement check, and M8 and M9, which carry the power grid,
+keep every shape. The ECO's targets (cells added, removed and resized, no
+start cell moved, nets rerouted) are derived from the cone before the first
+run and stand as goals on the frozen check's figures.
 
 
 Verification
