@@ -224,3 +224,102 @@ or would fail a sign-off check.
        the management side always sees it. The core ignores requests until
        it has seen the request toggle equal to its own.
      - test=handshake, model checking
+
+
+Release 1.2 review
+------------------
+
+Before the 1.2 change was built we gave the requirements, the specification
+and the change (the RTL patch, the interface edits and the ECO plan in
+*Grayling-MGT specification*, section Release 1.2) to a reviewer who had no
+part in them. The reviewer worked cycle-by-cycle cases through the clear, the
+resets and the ECO steps, and ran one random simulation of the patched
+counters. The reviewer found no fault in the counting itself: an event
+registered two edges or more before the clearing edge is in the returned
+value, one registered at the edge before stays in the counter, and 20,000
+random cycles on counters 0, 3, 10 and 11, with clearing reads of indices 12
+to 15 and reads in consecutive cycles, gave exact sums. Resets, the gate
+enable, the ID value, the scan chains, the clock tree and the clear path's
+timing (about 670 ps of 817 ps) also showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The change held only the RTL patch. No run set ARG1 bit 0, so a mutant
+       that drops the flag from the clear, or the clear from the gate enable,
+       would survive, and the frozen bench still expected version 1.
+     - serious
+     - The test patch adds the clear to the reference model and a bench run
+       with clearing reads in traffic, at the edge of an increment, after
+       each reset and across each reset, and changes the ID check.
+     - test=counter_clear, mutants on the patched copy
+   * - E2
+     - The frozen check compares placement with the 1.1 DEF. A cell that the
+       timing ECO stage removes or resizes, or fill that moves under a new
+       cell, would fail it although the plan expects such changes.
+     - minor
+     - The exceptions name each removed cell of the cone. Only new and
+       resized cells may move, since every start cell is locked while they
+       are legalised. The figures of added, removed, resized and moved cells
+       stand as goals.
+     - frozen check of the ECO run
+   * - E3
+     - A sweep of every cell that drives nothing would remove taps, fill and
+       decaps. A sweep of one level would leave the old adders as dead logic.
+     - minor
+     - The sweep walks back from the old inputs of the moved points only, to
+       a fixed point, and never removes a register, clock gate, macro or a
+       cell without a signal output. The removed cells are listed by name.
+     - patch stage's removal list, frozen check, early sign-off's taps
+   * - E4
+     - The ECO stopped only on an empty list of points. A comparison with the
+       scan inputs free, or one that missed the ID bits, would go on.
+     - minor
+     - The list must hold exactly the 398 points that the change names
+       (384 counter bits, 12 gate enables, ``reg_rdata`` bits 8 and 9), from a
+       comparison of the two synthesised netlists with ``scan_en`` held at 0.
+       The patched layout is proved equal to the patched RTL in CI.
+     - cone script with a wrong expected list (stops), equivalence of the
+       ECO netlist
+   * - E5
+     - A new cell placed under an existing M1 or M2 wire of a net that is not
+       rerouted leaves a short or an unreachable pin.
+     - minor
+     - The router rips up and reroutes neighbouring wires where a new pin
+       needs them. Its markers must reach 0, and every rerouted net counts.
+     - patch stage's router markers, nets_rerouted
+   * - E6
+     - The frozen check keeps only M8 and M9, so a change to the rails or to
+       the M5 to M7 straps would not show there.
+     - minor
+     - No fix in the frozen check. The ECO never edits special wiring, and
+       the grid, drop and LVS checks of the ECO's sign-off read the whole
+       grid.
+     - grid, ir and lvs of the ECO's sign-off
+   * - E7
+     - The code 7 row said that nothing was changed, but the command still
+       counts in counter 11.
+     - minor
+     - The row now says that no counter is cleared and that the command is
+       counted.
+     - test=counter_clear
+   * - E8
+     - The rule that clearing reads add up to the events held only between
+       wraps and without resets, and did not say so.
+     - minor
+     - The rule is stated modulo 2^32, with the wrap times and the reset
+       exceptions.
+     - test=counter_clear
+   * - E9
+     - The specification gave two different synthesised sizes for the same
+       build.
+     - minor
+     - Both figures are kept with the run each comes from.
+     - none needed
