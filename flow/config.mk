@@ -137,6 +137,8 @@ export SCAN_ORDER_ALLOWANCE = 5
 # chip reads hold inside a block 4 to 6 ps worse than the block alone.
 export ECO_HOLD_MARGIN  = 6
 export ECO_ROUNDS       = 3
+# Sites kept free on each side of a cell that a functional ECO copies in
+export ECO_CELL_PADDING = 1
 
 # FINAL REPORT
 export REPORT_CORNERS   = slow typical fast
