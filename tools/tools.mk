@@ -8,6 +8,7 @@ SIGNOFF := signoff
 
 # Procedures that give the layout tool's own options to the flow's scripts
 export PNR_HOOKS := tools/layout_hooks.tcl
+export ECO_HOOKS := tools/eco_hooks.tcl
 
 TOP       ?= grayling_mgt
 BUILD     ?= build
