@@ -47,9 +47,9 @@ ECO_SOURCE_FILES = $(shell find $(ECO_SOURCES) -type f ! -name '*.pyc' | sort)
 $(ECO_DIR)/src.stamp: layout-stamps
 	$(call eco_stamp,$(ECO_PATCHES) $(ECO_SOURCE_FILES) $(FLOW_DIR)/eco_design.py,)
 $(ECO_DIR)/patch.stamp: $(ECO_DIR)/cone.stamp $(ECO_DIR)/start.stamp layout-stamps
-	$(call eco_stamp,$(ECO_DIR)/cone.stamp $(ECO_DIR)/start.stamp $(FLOW_DIR)/eco_patch.tcl \
+	$(call eco_stamp,$(ECO_DIR)/cone.stamp $(ECO_DIR)/start.stamp $(FLOW_DIR)/eco_patch.tcl $(ECO_HOOKS) \
 	  $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/load_shift.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CORNER_VARS) FILL_CELLS \
-	  ROUTE_ADJUSTMENT ECO_CELL_PADDING TAP_CELL)
+	  ROUTE_ADJUSTMENT ECO_CELL_PADDING TAP_CELL SLEW_MARGIN SETUP_MARGIN)
 $(ECO_DIR)/timing.stamp: $(ECO_DIR)/patch.stamp layout-stamps
 	$(call eco_stamp,$(ECO_DIR)/patch.stamp $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extraction.tcl \
 	  $(FLOW_DIR)/extract.tcl $(PNR_HOOKS) $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/load_shift.tcl,$(ECO_VARS))

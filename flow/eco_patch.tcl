@@ -256,6 +256,32 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   fail "$moved start cells moved"
 }
+
+# TIMING OF THE COPIED LOGIC
+# The cone comes from synthesis at its smallest sizes and its 32-bit adders missed setup at SS by
+# 208 ps once routed, so it is repaired on placement wires before routing. Start cells stay
+# locked: they may be resized but not moved, and only new cells are legalised again.
+source $::env(ECO_HOOKS)
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN)
+eco_setup_repair $::env(SETUP_MARGIN)
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne [$inst getLocation]} {
+    fail "start cell $name moved in the repair"
+  }
+}
 global_connect
 
 # ROUTING
