@@ -3,11 +3,16 @@
 # equivalence of the ECO's netlists with the patched RTL. eco/eco.mk names the folders.
 
 # The patched RTL takes the frozen synthesis script, settings and constraints.
+# An ECO may add its own synthesis margin (eco/NAME/synth_margin.sdc) to the block's constraints.
+ECO_SYNTH_MARGIN := $(wildcard eco/$(ECO)/synth_margin.sdc)
+ECO_SYNTH_SDC    := $(ECO_DIR)/synth/$(TOP)_eco.sdc
+
 ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/src.done tools/synth.tcl $(SYNTH_SDC)
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/src.done tools/synth.tcl $(SYNTH_SDC) $(ECO_SYNTH_MARGIN)
 	rm -rf $@ $(ECO_DIR)/synth/stages
 	mkdir -p $(ECO_DIR)/synth
-	$(SYNTH) tools/synth.tcl $(ECO_DIR)/synth $(SYNTH_SDC) -- $(ECO_RTL) \
+	cat $(SYNTH_SDC) $(ECO_SYNTH_MARGIN) > $(ECO_SYNTH_SDC)
+	$(SYNTH) tools/synth.tcl $(ECO_DIR)/synth $(ECO_SYNTH_SDC) -- $(ECO_RTL) \
 	  > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -n 40 $(ECO_DIR)/synth/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(ECO_DIR)/synth/synth.log
 endif
