@@ -177,3 +177,11 @@ eco-signoff: $(ECO_LAYOUT)/final.gds eco-views
 	$(SIGNOFF) run $(ECO_CONFIG) -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-route-check eco-check-clocks eco-checks || status=1; \
 	exit $$status
+
+# FROZEN CHECK EXCEPTIONS
+# The cells of the start that the patch removed, as the frozen check names them. The file is
+# committed beside the patches.
+.PHONY: eco-except
+eco-except: $(ECO_LAYOUT)/7_route.odb
+	$(PYTHON) $(FLOW_DIR)/eco_except.py --removed $(ECO_LAYOUT)/reports/eco_removed.txt --out eco/$(ECO)/frozen_except.toml \
+	  --reason "gates of the start that drove only the old inputs of the changed points, swept once the cone replaced them"

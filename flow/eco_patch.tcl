@@ -239,6 +239,10 @@ foreach inst [$block getInsts] {
 # cells are kept a site apart to leave their pins room.
 set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left $::env(ECO_CELL_PADDING) \
   -right $::env(ECO_CELL_PADDING)
+# Legalising the means alone left each adder in a blob with long wires, and the routed cone missed
+# setup by 150 ps. The global placer spreads the new cells along their nets first, with every
+# start cell fixed in place.
+global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -286,7 +290,13 @@ global_connect
 
 # ROUTING
 # Every net that gained or lost a pin is routed again, and all other wiring stays.
-foreach {name net} $touched {
+# The repair may have removed some of these nets and added others, which have no wires yet.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
