@@ -136,8 +136,9 @@ eco-signoff-quick: $(ECO_DESIGN)
 # HAND-OFF VIEWS
 # The views of the ECO's layout are written by the frozen flow's view rules and kept in
 # views/NAME. Their headers name the last commit that changed a source of the ECO's layout.
-ECO_LAYOUT_SOURCES = $(LAYOUT_SOURCES) eco/eco.mk eco/$(ECO) flow/eco_cone.py flow/eco_design.py \
-                     flow/eco_patch.tcl tools/eco.mk tools/eco_cone.yaml
+ECO_LAYOUT_SOURCES = $(LAYOUT_SOURCES) eco/eco.mk $(ECO_PATCHES) eco/$(ECO)/points.txt eco/$(ECO)/start.sha256 \
+                     $(wildcard eco/$(ECO)/synth_margin.sdc) flow/eco_cone.py flow/eco_design.py flow/eco_patch.tcl \
+                     tools/eco.mk tools/eco_cone.yaml tools/eco_hooks.tcl
 ECO_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(ECO_LAYOUT_SOURCES))$(shell git status --porcelain -- \
                        $(ECO_LAYOUT_SOURCES) | grep -q . && echo -dirty)
 ECO_VIEWS = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_AS_IS=1 LAYOUT_COMMIT='$(ECO_LAYOUT_COMMIT)' \
