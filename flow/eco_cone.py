@@ -176,6 +176,7 @@ def main():
     # CONE
     # Walk back from the roots through logic, and stop at registers, clock gates, macros and ports.
     cone = []
+    in_cone = set()
     boundary = {}
     seen_nets = set()
     stack = [net for _, _, net in roots]
@@ -196,6 +197,10 @@ def main():
         if sequential(master):
             boundary[net] = ('pin', name, pin)
             continue
+        # A cell with two outputs (a full adder) is reached once for each
+        if name in in_cone:
+            continue
+        in_cone.add(name)
         cone.append(name)
         for input_pin, input_net in connections.items():
             if input_pin not in outputs(master):
