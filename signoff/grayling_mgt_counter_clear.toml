@@ -1,4 +1,4 @@
-include = "signoff/grayling_mgt.limits.toml"
+include = ["signoff/grayling_mgt.limits.toml", "eco/counter_clear/frozen_except.toml"]
 # The patched copy of the frozen sources, which make writes with the ECO's patches applied
 design = "$design"
 # The constraint audit of the functional mode at SS ran past an hour on the closed layout, and the
@@ -164,3 +164,26 @@ built = "build/eco/counter_clear/layout/views/grayling_mgt_*.lib"
 [[rebuilt]]
 committed = "views/counter_clear/manifest.tsv"
 built = "build/eco/counter_clear/layout/views/manifest.tsv"
+
+# ECO TARGETS
+# From the cone of the 398 changed points: 1,512 copied cells and 1,571 nets, bounded by 536 nets of
+# the start, and the 1,352 cells of 1.1 that drove only the old inputs of those points.
+[[goal]]
+figure = "cells_added"             # the cone, and at most one repair buffer for every two of its cells
+max = 2300
+
+[[goal]]
+figure = "cells_removed"           # the swept cells of 1.1 and no others
+max = 1352
+
+[[goal]]
+figure = "cells_resized"           # at most the drivers of the cone's boundary nets
+max = 536
+
+[[goal]]
+figure = "cells_moved"             # no start cell moves
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"           # the cone's, boundary and swept nets, and as many neighbours again
+max = 5000
