@@ -1013,7 +1013,10 @@ The change is kept as two patches, one for the RTL and one for the reference
 model, the testbench and its cases. Make applies both to a copy of the
 sources under the build folder. The ECO then runs on the 1.1 database:
 
-1. The patched RTL is synthesised with the 1.1 synthesis script.
+1. The patched RTL is synthesised with the 1.1 synthesis script, at 150 ps
+   more setup uncertainty on ``clk``. The cone goes into a finished layout
+   without the flow's timing-driven placement, and at the block's own margin
+   its counters' carry chains stayed 73 ps short at SS after repair.
 2. An equivalence run of the patched RTL against the 1.1 netlist, register by
    register, lists the registers and clock gate enables whose next state
    changed. We expect the 384 counter bits, the 12 counter clock gate enables
@@ -1024,8 +1027,10 @@ sources under the build folder. The ECO then runs on the 1.1 database:
    takes its inputs from the same registers of the 1.1 database, which keep
    their names, and the listed points are moved onto the copied logic. Gates
    of 1.1 that then drive nothing are removed.
-4. The new cells are placed with every other cell locked, every net whose pins
-   changed is routed again incrementally, and the rest of the wiring stays.
+4. The new cells are placed by the global placer and the legaliser with every
+   other cell fixed, and their setup is repaired on placement wires. Every
+   net whose pins changed is routed again incrementally, and the router may
+   reroute neighbouring wires where a new pin needs room.
 5. The 1.1 timing ECO stage repairs setup, hold, slew and load on the
    extracted layout, with its own locks, and the final stage adds fill and
    writes the GDS.
@@ -1080,6 +1085,11 @@ the model.
      - One busy group, reports its rate.
    * - test=random
      - Random traffic, commands and credit timing against the model.
+   * - test=counter_clear
+     - Release 1.2. Clearing reads in traffic and at the edge of an
+       increment, summed against the events, plain reads, indices above 11,
+       a clearing read in the first cycle after each reset and across each
+       reset, and every counter after a core reset.
 
 We repeat the same runs on the synthesised and final netlists. Coverage (lines
 and branches) and mutants are judged by the sign-off command. Our own scripts
