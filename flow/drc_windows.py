@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--def", dest="def_path", required=True, help="the final DEF, for the macros")
     parser.add_argument("--lef", nargs="+", required=True, help="the macros' LEF files")
+    parser.add_argument("--changed", help="an ECO's changed windows (flow/eco_windows.py)")
     args = parser.parse_args()
 
     # READ EACH RUN
@@ -242,6 +243,35 @@ def main():
         for start in range(0, len(cells), 4):
             out.write("    " + "   ".join(cells[start:start + 4]) + "\n")
         out.write("\n")
+
+        # CHANGED BY AN ECO
+        if args.changed:
+            changed = {}
+            with open(args.changed) as rows_in:
+                header = rows_in.readline().split()
+                if header != ["column", "row", "holds"]:
+                    sys.exit(f"drc-windows: {args.changed} is not a table of changed windows")
+                for line in rows_in:
+                    column, row, holds = line.split()
+                    if not (0 <= int(column) < columns and 0 <= int(row) < rows):
+                        sys.exit(f"drc-windows: window {column}, {row} of {args.changed} lies off the grid")
+                    changed[(int(column), int(row))] = holds
+            unread = sorted(cell for cell in changed if cell not in reads)
+            under_cells = [cell for cell in changed if "cell" in changed[cell]]
+            out.write(".. table:: Windows that the ECO changed\n\n")
+            table(out, [("windows", "count", "read", "never read"),
+                        ("under a new or removed cell", str(len(under_cells)),
+                         str(sum(1 for cell in under_cells if cell in reads)),
+                         str(sum(1 for cell in under_cells if cell not in reads))),
+                        ("crossed by a rerouted wire only", str(len(changed) - len(under_cells)),
+                         str(sum(1 for cell in changed if cell not in under_cells and cell in reads)),
+                         str(sum(1 for cell in changed if cell not in under_cells and cell not in reads)))])
+            out.write("Changed windows that no run read (column, row: centre x, y in um)::\n\n")
+            cells = [f"{c:2d}, {r:2d}: {centre((c, r))}" for c, r in unread]
+            for start in range(0, len(cells), 4):
+                out.write("    " + "   ".join(cells[start:start + 4]) + "\n")
+            out.write("\n")
+            print(f"drc-windows: {len(changed) - len(unread)} of {len(changed)} changed windows read")
 
     print(f"drc-windows: {len(reads)} of {columns * rows} windows read, {len(never)} never, written to {args.out}")
 

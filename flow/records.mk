@@ -36,3 +36,15 @@ record-drc:
 	$(PYTHON) $(FLOW_DIR)/drc_windows.py $(addprefix --run ,$(DRC_RUNS)) --text "$(RECORD_RUN)" \
 	  --def $(LAYOUT_DIR)/final.def --lef $(MACRO_LEFS) --jobs $(DRC_RECORD_JOBS) \
 	  --out $(RECORD_DIR)/drc_windows.rst
+
+# The windows that the ECO changed, and which drc draws on its GDS read them
+ECO_DRC_RUNS ?=
+.PHONY: eco-windows eco-record-drc
+eco-windows:
+	$(PYTHON) $(FLOW_DIR)/eco_windows.py --start $(LAYOUT_DIR)/final.def --final $(ECO_LAYOUT)/final.def \
+	  --columns 31 --rows 16 --out $(ECO_DIR)/changed_windows.tsv
+
+eco-record-drc: eco-windows
+	$(PYTHON) $(FLOW_DIR)/drc_windows.py $(addprefix --run ,$(ECO_DRC_RUNS)) --text "$(RECORD_RUN)" \
+	  --def $(ECO_LAYOUT)/final.def --lef $(MACRO_LEFS) --jobs $(DRC_RECORD_JOBS) \
+	  --changed $(ECO_DIR)/changed_windows.tsv --out $(RECORD_DIR)/drc_windows_$(ECO).rst
