@@ -145,12 +145,14 @@ ECO_VIEWS = LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_AS_IS=1 LAYOUT_COMMIT='$(ECO_LAYOUT_
             VIEW_HEADER='Written by make eco-views' VIEWS_SAVED=views/$(ECO)
 
 .PHONY: eco-views eco-views-save eco-views-check
+# The views' rules take the layout as it is, so they are written anew each time.
 eco-views: $(ECO_LAYOUT)/final.gds
+	rm -rf $(ECO_LAYOUT)/views
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
 
 eco-views-save: eco-views
 	mkdir -p views/$(ECO)
-	$(MAKE) --no-print-directory views-save $(ECO_VIEWS)
+	cp $(ECO_LAYOUT)/views/$(TOP).lef $(ECO_LAYOUT)/views/$(TOP)_*.lib $(ECO_LAYOUT)/views/manifest.tsv views/$(ECO)/
 
 eco-views-check: $(ECO_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)

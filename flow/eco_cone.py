@@ -228,7 +228,11 @@ def main():
         tcl.write('set eco_cells {\n')
         for index, name in enumerate(cone):
             master, connections = cells[name]
+            # The database holds a module path's brackets escaped, as the netlist's reader stored
+            # them; a name with bare brackets reads as a bus bit, and the router left such cells'
+            # nets open.
             module = name.rsplit('.', 1)[0] + '.' if '.' in name else ''
+            module = module.replace('[', '\\[').replace(']', '\\]')
             new_name = f'{module}{args.prefix}_{index}'
             # An output that only logic outside the cone reads stays open in the copy
             terms = ' '.join(f'{pin} {tcl_word(key(net))}' for pin, net in sorted(connections.items())
