@@ -20,6 +20,7 @@ include checks/checks.mk
 include murphi/model.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/eco_reference.mk
 
 .PHONY: all check signoff-quick goals mutants signoff ci clean
 

@@ -9,7 +9,7 @@ patience = 6
 design = "build/eco/counter_clear/design.json"
 
 [files]
-synth = "build/eco/counter_clear/synth/grayling_mgt.v"
+synth = "build/eco/counter_clear/synth_reference/grayling_mgt.v"
 def = "build/eco/counter_clear/layout/final.def"
 gds = "build/eco/counter_clear/layout/final.gds"
 
