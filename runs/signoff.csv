@@ -20,3 +20,27 @@ grayling_mgt,setup_slack_ns,0.057828
 grayling_mgt,synth_cells,72415
 grayling_mgt,timed_endpoints,74046
 grayling_mgt,wire_length_um,1.40741e+06
+grayling_mgt_counter_clear,bench_clear_copy_edge_copies_per_cycle,3.777
+grayling_mgt_counter_clear,bench_clear_taking_copies_per_cycle,1
+grayling_mgt_counter_clear,bench_clear_traffic_copies_per_cycle,1.717
+grayling_mgt_counter_clear,bench_first_copy_cycles,8
+grayling_mgt_counter_clear,bench_follow_cycles,7
+grayling_mgt_counter_clear,bench_hop_cycles,5
+grayling_mgt_counter_clear,bench_replications_per_cycle,4
+grayling_mgt_counter_clear,bench_single_group_replications_per_cycle,1.238
+grayling_mgt_counter_clear,bench_walkers,48
+grayling_mgt_counter_clear,cell_area_um2,13867.1
+grayling_mgt_counter_clear,core_area_um2,43624.7
+grayling_mgt_counter_clear,die_area_um2,46214.1
+grayling_mgt_counter_clear,die_aspect,2
+grayling_mgt_counter_clear,excepted_endpoints,317
+grayling_mgt_counter_clear,exceptions,12
+grayling_mgt_counter_clear,hold_slack_ns,0.006425
+grayling_mgt_counter_clear,max_delays_ns,0.888
+grayling_mgt_counter_clear,period_ns,0.888
+grayling_mgt_counter_clear,power_mw,134.291
+grayling_mgt_counter_clear,replication_rate_ratio,1
+grayling_mgt_counter_clear,setup_slack_ns,0.039841
+grayling_mgt_counter_clear,synth_cells,72660
+grayling_mgt_counter_clear,timed_endpoints,74060
+grayling_mgt_counter_clear,wire_length_um,1.41344e+06
