@@ -65,3 +65,38 @@ machine to itself), because early sign-off and mutants ran beside them.
 
 Not measured: the run on CI's own machine, which starts from the same clean
 state and runs the same command.
+
+Release 1.2
+-----------
+
+CI now also runs the counter_clear ECO: lock, design and bench of its
+configuration in the function job, and the patch stage on the 1.1 layout
+through detailed routing, with its router gate and the equivalence of its
+netlist with the patched RTL, after the 1.1 final stage. The patched
+synthesis and the run that lists the changed points go early, beside the 1.1
+layout.
+
+``.ci/run`` in a clean clone at commit aa82284, with an empty home. A whole
+sign-off run of the ECO (twelve jobs) ran beside it for its last 26 minutes,
+so the time is longer than alone::
+
+    ci: 18 passed, 0 failed
+    ci wall 1984.32 s
+
+=============================================  ========  =======
+step (clean clone, aa82284)                    ended at  minutes
+=============================================  ========  =======
+1.1 flow through the final stage               16:47     16.8
+equivalence of the final netlist               20:42     1.2
+ECO patch stage (cone, place, route)           22:39     3.0
+equivalence of the ECO netlist                 31:55     9.3
+end of the run                                 33:04
+=============================================  ========  =======
+
+The equivalence of the ECO netlist took 43 s of the checker and about two
+minutes of reference writing on a quiet machine, against 9.3 minutes here
+beside the sign-off run. The clone's 1.1 DEF kept SHA-256 ``b16edf94``, and
+its ECO patch stage wrote the same DEF as the working build (SHA-256
+``c9bcce25``).
+
+Not measured: the run alone on the machine.
