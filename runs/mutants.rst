@@ -53,3 +53,27 @@ Release 1.1
 The clock gates of release 1.1 (RTL commit 0149e68) leave the draw as it was.
 The release run at commit e1ca787 and the CI run at ba0bac7 each caught 28 of
 30 and 16 of 20, with the same six survivors as above.
+
+Release 1.2
+-----------
+
+The mutant check of the counter_clear ECO draws from the patched copy of the
+RTL. Its first run (coverage and mutants alone, on the first test patch)
+caught 27 of 30 and 15 of 20. Two survivors lay in the changed code:
+
+- Counter 7's gate enable with the reset inverted (``~rst | clear | ...``).
+  The gate then stays shut through a core reset once the increment register
+  is cleared, so counter 7 keeps its old value, which the specification
+  forbids. No run read counter 7 after a core reset while it was non-zero.
+  The test patch now drives all twelve counters above zero, resets the core
+  and reads every counter: the mutant fails with "counter 7 reads 28 (code 0)
+  after a core reset, expected 0".
+- Counter 5's gate enable with ``rst | clear`` stuck at 1, which opens the
+  gate on every edge. The counter then adds a zero increment where the gate
+  would have held it, so nothing at the ports changes, only the clock power.
+  We leave it as a survivor.
+
+The whole sign-off run of the ECO (commit 77811f4) caught 27 of 30 and 16 of
+20. Its survivors are counter 5's enable above and the six of release 1.1
+(the return register's gate enable, the walker's read-in-flight flag four
+times, and deferred-free slot 1's pointer load).
