@@ -31,3 +31,11 @@ ci_dry_run_1_1,2026-12-21,ba0bac7,CI,,,,,,,,.ci/run in a clean clone with an emp
 record_1_1,2026-12-21,8335b36,sign-off,0.0578,0.000,0.0061,,,13820.1,89804,signoff --only bench size placement routing slack power goals --record on the clean clone: 7 passed; wrote runs/signoff.csv (commit e1ca787); see Sign-off (Release 1.1)
 release_1_1,2026-12-21,e1ca787,sign-off,0.0578,0.000,0.0061,0,0,13820.1,89804,make signoff --release in the same clone: SIGNOFF PASS with 30 passed and nothing open; views rebuilt equal; all 23 record figures agree; see Sign-off (Release 1.1)
 drc_seeds_1_1,2026-12-21,e1ca787,sign-off,,,,,0,,,drc with --seed 2 to 29 on the 1.1 GDS: all PASS with 0 markers beyond the stock classes; 376 of 496 windows with the release run's draw; 120 never read (97 over the macros); see Sign-off (Release 1.1)
+eco_cc_patch_1,2026-12-21,f9a2863,eco patch,,,,5711,2000,,,cone at the plain mean of its neighbours; router hovered near 2000 markers for 27 iterations and was stopped; see ECO counter_clear
+eco_cc_patch_2,2026-12-21,f9a2863,eco timing,-0.2084,-8.454,0.0062,1310,0,,,net-weighted placement and padding; routed to 0 markers; the 1.1 timing ECO stage changed nothing; see ECO counter_clear
+eco_cc_patch_3,2026-12-21,262e998,eco timing,-0.1505,,0.0060,1310,0,,,setup repair on placement wires with sizes and buffers only; see ECO counter_clear
+eco_cc_patch_4,2026-12-21,262e998,eco patch,-0.0727,-0.494,,104,,,,global placer for the new cells and rebuilds allowed; placement wires; see ECO counter_clear
+eco_cc_patch_5,2026-12-21,3f4f4c7,eco final,0.0282,0.000,0.0060,128,0,,,cone synthesised at 150 ps more setup uncertainty; equivalence refused two drivers on a net; see ECO counter_clear
+eco_cc_whole_1,2026-12-22,77811f4,sign-off,0.0398,0.000,0.0064,,0,13867.1,,whole run --record on the layout of aa82284: 29 passed; equiv undecided on 499 registers behind SEC-DED; see ECO counter_clear
+eco_cc_equiv,2026-12-22,10822ed,sign-off,,,,,,,72660,equiv and size with the reference at the block's own constraints: both pass; equiv in 118 s
+ci_1_2,2026-12-22,aa82284,ci,,,,,,,,.ci/run in a clean clone: 18 passed in 33.1 min with a sign-off run beside it; see CI time (Release 1.2)
