@@ -352,6 +352,20 @@ last flop stage stands at 0.9 of the width and the first at 0.1, so the
 joined path is one short flop-to-flop hop across the common edge.
 
 
+Release 1.2
+-----------
+
+Release 1.2 (the counter_clear ECO) changes no port, pin, outline, macro
+place or clock tree of 1.1, so the placement, connection, clocking, scan and
+power notes above hold for it as written. Its views are built by
+``make eco-views`` into ``build/eco/counter_clear/layout/views`` and
+committed in ``views/counter_clear``. The LEF equals 1.1's below its first
+line. Software reads version 2 in the ID register (0x474D0230 at 48 walkers)
+and may clear a counter as it reads it (*Grayling-MGT interface*, section
+Commands). The worst hold slack of the block is +6.4 ps at FF in both modes,
+and setup +39.8 ps at SS (whole sign-off run of the 1.2 layout).
+
+
 Known limitations
 -----------------
 
