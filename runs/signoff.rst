@@ -431,3 +431,33 @@ counts the reads and lists the windows that no run read (``make record-drc``).
 
 .. include:: signoff_paths.rst
 .. include:: signoff_timing.rst
+
+Release 1.2
+-----------
+
+Release 1.2 is the counter_clear ECO on the 1.1 layout, with its own
+configuration (signoff/grayling_mgt_counter_clear.toml). The record came from
+a whole run with ``--record`` in the working checkout at commit 77811f4 (runs
+of the ECO are in *ECO counter_clear*). Its one failure, the equivalence of
+the layout with a reference synthesised at the ECO's margin, was answered by
+a reference at the block's own constraints, and a run of equiv and size with
+``--record`` at 10822ed passed and renewed the size.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+at commit 10822ed. The clone had run ``.ci/run`` at aa82284 and was then
+brought to 10822ed by a fast-forward, which changed no layout source, so its
+1.1 layout and the ECO's patch stage were those of its CI run, and the release
+run built the ECO's timing, final and GDS stages and its views. It took 80
+minutes::
+
+    PASS  frozen       10 of 10 items passed, 897 s
+    PASS  equiv        6 of 6 items passed, 860 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS grayling_mgt_counter_clear: 30 passed; not applicable: lock, antenna, levels, faults
+    route-check: all checks pass
+
+The lock check had nothing to compare in the clone, which stands outside the
+project's workspace, and reported itself not applicable. It passed in the
+whole run in the working checkout. The release run's figures equal the
+recorded ones (setup +39.8 ps at SS, hold +6.4 ps at FF, 134.29 mW, 1.88%
+drop, 1,884 cells added and 1,352 removed, 4,711 nets rerouted).
