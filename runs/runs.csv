@@ -39,3 +39,5 @@ eco_cc_patch_5,2026-12-21,3f4f4c7,eco final,0.0282,0.000,0.0060,128,0,,,cone syn
 eco_cc_whole_1,2026-12-22,77811f4,sign-off,0.0398,0.000,0.0064,,0,13867.1,,whole run --record on the layout of aa82284: 29 passed; equiv undecided on 499 registers behind SEC-DED; see ECO counter_clear
 eco_cc_equiv,2026-12-22,10822ed,sign-off,,,,,,,72660,equiv and size with the reference at the block's own constraints: both pass; equiv in 118 s
 ci_1_2,2026-12-22,aa82284,ci,,,,,,,,.ci/run in a clean clone: 18 passed in 33.1 min with a sign-off run beside it; see CI time (Release 1.2)
+release_1_2,2026-12-22,10822ed,sign-off,0.0398,0.000,0.0064,,0,13867.1,,make signoff --release in a clean clone: SIGNOFF PASS grayling_mgt_counter_clear with 30 passed and nothing open; views rebuilt equal; all 26 record figures agree; see Sign-off (Release 1.2)
+eco_cc_rtl_frozen,2026-12-22,10822ed,sign-off,,,,,,,,rtl of the ECO netlist against the 1.1 RTL: FAIL as expected on 385 registers, all named by the change; see ECO counter_clear
