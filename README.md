@@ -12,85 +12,158 @@ three flop stages.
 
 ![Routed layout, cells by unit](doc/layout_routed.png)
 
-The picture is the routed layout of release 1.1 (views of commit `79901a3`,
-`make picture-units`), with the standard cells coloured by unit: the
-pass-through band and the intake, splice engine and register port in the
-north, the two wings of bank pairs with their channels and the head row below
-it, and the walkers, bank arbiters and lanes in the south and centre. Clock,
-hold and repair buffers are grey.
+The picture is the routed layout of release 1.2 (the counter_clear ECO on the
+1.1 layout, views of commit `aa82284`, `make picture-units` on the ECO's
+layout), with the standard cells coloured by unit: the pass-through band and
+the intake, splice engine and register port in the north, the two wings of
+bank pairs with their channels and the head row below it, and the walkers,
+bank arbiters and lanes in the south and centre. The counters, and the cells
+that the ECO copied into them, are grey with the clock, hold and repair
+buffers.
 
 ## Status
 
-The design is **signed off** at release 1.1. The layout is built by the flow of
-commit `6bb2b8f` (the views name `79901a3`, the last commit that changed a
-layout source), from the RTL of commit `0149e68`.
+Release 1.2 adds a clear flag to READ_COUNTER and sets the ID version to 2.
+It is a functional ECO on the signed-off layout of release 1.1, whose RTL,
+constraints, bench and flow stay frozen (doc/spec.rst, section Release 1.2;
+runs/eco_counter_clear.rst). The RTL and test changes are patches in
+eco/counter_clear that make applies to a copy under build/, and the ECO has
+its own sign-off configuration, signoff/grayling_mgt_counter_clear.toml, with
+the locked limits and a frozen check against the 1.1 DEF.
 
-- `make signoff SIGNOFF_FLAGS=--release` in a clean clone at commit `e1ca787`
+The design is **signed off** at release 1.2.
+
+- `make signoff SIGNOFF_FLAGS=--release` in a clean clone at commit `10822ed`
+  built the 1.1 layout (DEF SHA-256 `b16edf94`, checked against
+  eco/counter_clear/start.sha256), the ECO on it (final DEF SHA-256
+  `fb78e5c5`, as in views/counter_clear/manifest.tsv) and its views, and
   gave:
 
-      SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
+      SIGNOFF PASS grayling_mgt_counter_clear: 30 passed; not applicable: lock, antenna, levels, faults
 
-  The clone's layout was the one that its CI run had built from the clean
-  checkout (the same DEF, SHA-256 `b16edf94`, as the committed manifest), and
-  the run rebuilt and compared the GDS and every hand-off view. Its figures
-  agree with `runs/signoff.csv`, written by the run with `--record` on the
-  same clone at commit `8335b36` (bench, size, placement, routing, slack,
-  power and goals). The routed-design gate, the clock report and the own
-  checks after it passed (exit 0). The run took 76 minutes (runs/signoff.rst, section
-  Release 1.1).
-- `.ci/run` in a clean clone at commit `ba0bac7`, alone on the machine,
-  passed in 27.3 minutes (runs/ci.rst).
+  The clone stood outside the project's workspace, where the lock check has
+  no locked copy to compare, so it reported lock as not applicable; the same
+  check passes in the working checkout (2 of 2, whole run at 77811f4). The
+  rebuilt check found the five views equal to the committed ones, and the
+  record check all 26 figures in agreement with runs/signoff.csv. The ECO's
+  routed-design gate, clock report and own checks after it passed (exit 0).
+  The run took 80 minutes (runs/signoff.rst, section Release 1.2). The clone
+  was the one in which `.ci/run` had passed at aa82284, brought to 10822ed
+  by a fast-forward; no layout source changed in between.
+- `.ci/run` in a clean clone at commit `aa82284` passed in 33.1 minutes with a
+  whole sign-off run beside it (runs/ci.rst).
 
-`signoff/pending` is empty. Figures are from the release run unless the last
-column says otherwise.
+`signoff/pending` is empty. Figures are from the whole sign-off run of the
+ECO with `--record` at commit 77811f4 (the layout of aa82284) unless the last
+column says otherwise; runs/signoff.csv holds them, and the release run gave
+the same.
 
-| target (the specification's) | limit | measured | run, commit |
-|---|---|---|---|
-| hop latency, uncontended | at most 5 cycles | 5 (at 40 and 48 walkers) | testbench `test=latency`: release run at 48; `make performance` at 0ae41b6 at 40 |
-| first-copy latency, uncontended | at most 9 cycles | 8 (at 40 and 48 walkers) | testbench `test=latency`: release run at 48; `make performance` at 0ae41b6 at 40 |
-| sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 at 40 and 48 (4.000 copies a cycle); 1.80, 1.63, 1.25 at 16, 24, 32 | testbench `test=workload`: release run at 48; `make performance` at 0ae41b6 at 16 to 40 (runs/performance.rst) |
-| synthesized cells | about 85,000 (lock: at most 146,000) | 72,415 at 48 walkers, the largest legal count; 89,804 placed | sign-off size check; `make record-hold` (runs/hold_census.rst) |
-| setup, SS 0.63 V 100 C, 5% OCV, 27 ps | slack at least 0 | +57.8 ps func, +4.82 ns shift; +214.6 / +273.2 ps func at TT / FF | record run at 8335b36 |
-| hold at SS and FF, 8 ps | slack at least 0; +5 ps kept for the chip | +6.1 ps at FF, +14.3 ps at SS, both modes | record run at 8335b36 |
-| port registers near the mean clock arrival | 5% or 30 ps | within 29.7 ps at SS, 16.8 ps at FF | clock report on the final layout, extracted (`make check-clocks`) |
-| static IR drop per rail | at most 3% | 1.78% VDD (12.4 mV), 1.88% VSS (13.2 mV) | release run (runs/ir_drop.rst) |
-| power at the workload | | 134.27 mW (112.6 mW in the macros, an estimate; 21.66 mW without them) | record run at 8335b36 (runs/power.rst) |
-| hold buffers | at most 4,000 | 2,691 (7,613 in 1.0) | `make record-hold` (runs/hold_repair.rst) |
-| SLVT share of instances | at most 32% | 13.76% of logic cells, 12.39% of all | own checks in the CI run at ba0bac7 |
-| starting utilization, 2:1 outline | 57%; die 46,200 to 46,230 um2, aspect 1.99 to 2.01 | 57.05%; die 304.02 x 152.01 um (46,214 um2, 2.00) | own checks; record run (goals) |
-| scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops, flushed in simulation | own checks in the CI run at ba0bac7 |
-| pass-through | exactly 3 flop stages | 3 on all 576 bits | own checks in the CI run at ba0bac7 |
-| clock gating throughout | every ungated register listed with its reason | 76.55% of registers behind a gate, 85.14% without the pass-through; every ungated register has a design reason | own checks (runs/own_checks.rst) |
-| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 376 of 496 windows (29 draws); LVS clean | release run; drc runs with seeds 2 to 29 (runs/drc_windows.rst) |
-| hand-off models against the netlist | each port group within 5 ps or 2% of the period | every group within it at SS and FF; 80 single ports beyond, the model on the pessimistic side | `make check-abstract check-model-timing` on the 1.1 layout (runs/views.rst, Release 1.1) |
-| line and branch coverage | at least 90% | 99.3% lines, 98.9% branches | release run |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 80.0% | release run (runs/mutants.rst) |
+| target (the specification's) | limit | 1.2 (ECO, layout of aa82284) | 1.1 (layout of 79901a3) | run, commit (1.2) |
+|---|---|---|---|---|
+| hop latency, uncontended | at most 5 cycles | 5 | 5 | bench `test=latency`, whole run |
+| first-copy latency, uncontended | at most 9 cycles | 8 | 8 | bench `test=latency`, whole run |
+| sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 (4.000 copies a cycle) | 1.00 | bench `test=workload`, whole run |
+| clearing reads add up to the events | exact | exact in every phase of `test=counter_clear` | (no clear) | bench, whole run |
+| synthesized cells | about 85,000 (lock: at most 146,000) | 72,660 (reference), 72,891 (cone's synthesis) | 72,415 | size check at 10822ed and in the whole run |
+| setup, SS 0.63 V 100 C, 5% OCV, 27 ps | slack at least 0 | +39.8 ps func, +4.82 ns shift; +215.4 / +272.9 ps func at TT / FF | +57.8 ps func | whole run |
+| hold at SS and FF, 8 ps | at least 0; +5 ps kept for the chip | +6.4 ps at FF, +15.7 ps at SS, both modes | +6.1 / +14.3 ps | whole run |
+| port registers near the mean clock arrival | 5% or 30 ps | within 29.8 ps | within 29.7 ps | whole run (clocks) |
+| static IR drop per rail | at most 3% | 1.78% VDD (12.4 mV), 1.88% VSS (13.2 mV) | 1.78% / 1.88% | whole run |
+| power at the workload | | 134.29 mW (112.61 mW in the macros, an estimate) | 134.27 mW | whole run |
+| ECO: cells added, removed, resized, moved | 2,300, 1,352, 536, 0 | 1,884, 1,352, 0, 0 | | whole run (frozen) |
+| ECO: nets rerouted | at most 5,000 | 4,711 | | whole run (frozen) |
+| ports, pins, pin order, outline, clock tree, placement, M8 and M9 | unchanged from 1.1 | 0 changes (1,352 listed removals) | | whole run (frozen) |
+| scan chains | 16, within 5% | 16 chains of 1,070 to 1,071 flops (the 1.1 chains, no flop added), flushed in simulation | the same | `make eco-checks` at 10822ed |
+| pass-through | exactly 3 flop stages | 3 on all 576 bits | the same | `make eco-checks` at 10822ed |
+| SLVT share of instances | at most 32% | 13.89% of logic cells, 12.49% of all | 13.76%, 12.39% | `make eco-checks` at 10822ed |
+| clock gating throughout | every ungated register listed with its reason | 76.5% of registers behind a gate, 85.14% without the pass-through; the clear joins the counters' gate enables | 76.55%, 85.14% | `make eco-checks` at 10822ed |
+| starting utilization, 2:1 outline | 57%; die 46,200 to 46,230 um2, aspect 1.99 to 2.01 | unchanged: die 304.02 x 152.01 um (46,214 um2, 2.00) | the same | whole run (goals, frozen outline) |
+| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 217 of 496 windows (3 draws); LVS clean | 376 of 496 windows (29 draws) | release run; the whole run's drc draw and seeds 2 and 3 (runs/drc_windows_counter_clear.rst) |
+| equivalence | equal to the patched RTL | equiv (reference) and rtl pass; our own check of the patch stage's netlist passes | | equiv at 10822ed, rtl in the whole run, `make eco-equiv` |
+| line and branch coverage | at least 90% | 99.4% lines, 99.2% branches | 99.3%, 98.9% | whole run |
+| mutants caught | 85% of 30, 70% of 20 | 90.0%, 80.0% | 93.3%, 80.0% | whole run (runs/mutants.rst) |
+| CI time | at most 35 minutes | 33.1 minutes with a sign-off run beside it | 27.3 minutes | `.ci/run` in a clean clone at aa82284 (runs/ci.rst) |
 
-Closed: function, latency and rate, walker count, clock gating throughout,
-setup and hold in both modes at every corner with 6 ps of hold kept for the
-chip, the hold buffer target, electrical, clocks, routing, LVS, static IR drop,
-scan chains, the pass-through, the outline, CI time, and the sampled DRC over
-three quarters of the die's windows.
+Closed for 1.2: the change and its tests, the review, the ECO's cone,
+targets and frozen check, function, latency and rate, setup and hold in both
+modes at every corner with 6 ps of hold kept for the chip, electrical,
+clocks, routing, LVS, static IR drop, scan chains, the pass-through, the
+outline, the SLVT share, clock gating, equivalence with the patched RTL,
+coverage, mutants and CI time.
 
 Open:
 
-- 120 of the die's 496 windows were never read by the sampled DRC in 29
-  draws. 97 of them lie over the macros, which the draws rarely take, and the
-  rest are strips between macros (runs/drc_windows.rst has the map).
-- Hold at FF has 1.1 ps beyond the +5 ps kept for the chip, as in 1.0. The
-  worst end is a bank arbiter's write data into bank 6's macro, the pair with
-  the smallest planned lead.
-- Each `pt_in` bit still takes one delay cell (576 of the 2,691 hold
-  buffers), because its 0 ps minimum delay counts from the reference
-  register's early arrival.
-- The hand-off models read 76 lane outputs about 21 ps lower than the netlist
-  at SS, the netlist's reconvergence credit. The model is the pessimistic
-  side (runs/views.rst).
-- The bench's errors run at 16 walkers stops on its own watchdog, at 1.0 and
-  1.1 alike, because the 48 walk-limit walks take three rounds there. It
-  stays a listed miss of runs/performance.rst, with the bench unchanged.
+- The sampled DRC on the 1.2 GDS has read 212 of the 462 windows that the
+  ECO changed (101 of the 149 under a new or removed cell) in 3 draws, all
+  with 0 markers beyond the stock classes. Draws go on, one seed a run, up to
+  12; runs/drc_windows_counter_clear.rst lists the windows not yet read.
+  Rerouted wires reach 462 windows because the router moved 4,711 nets,
+  some of them long.
+- Hold at FF has 1.4 ps beyond the +5 ps kept for the chip (1.1 in 1.1).
+- The models, the `pt_in` delay cells and the errors run at 16 walkers stand
+  as in 1.1 (section Release 1.1).
+- The timing-driven global placer stopped with an internal error when most
+  cells were fixed, so the ECO places its cells by wire length alone
+  (runs/eco_counter_clear.rst).
+
+## Release 1.2
+
+Release 1.2 is the block's first functional change after sign-off, built as an
+ECO on the 1.1 database that the frozen flow rebuilds (its DEF keeps SHA-256
+`b16edf94`, which make checks before the ECO starts).
+
+- **The change.** READ_COUNTER with ARG1 bit 0 set returns the counter and
+  clears it at one edge, keeping the events of that edge, and the ID reads
+  version 2 (0x474D0230 at 48 walkers). doc/interface.rst gives the rules,
+  the resets and the meeting of a clear with an event, and
+  doc/design_review.rst the review of the change (nine findings).
+- **Patches.** eco/counter_clear/rtl.patch (splice engine, counters, register
+  port) and eco/counter_clear/tests.patch (reference model, bench, cases and
+  the new run `test=counter_clear`), applied by make to a copy under
+  build/eco/counter_clear/src. The new run fails on the 1.1 RTL.
+- **The ECO.** An equivalence run of the patched netlist against the 1.1
+  netlist lists the 398 changed points (384 counter bits, 12 gate enables,
+  `reg_rdata` bits 8 and 9), the script stops unless the list is exactly
+  these, and their cones (1,512 cells) are copied into the 1.1 database. The
+  1,352 cells of 1.1 that fed only the old inputs are swept, the new cells are
+  placed with every start cell fixed and repaired on placement wires, 2,174
+  nets are routed again incrementally, and then the 1.1 timing ECO and final
+  stages run unchanged. The cone is synthesised at 150 ps more setup
+  uncertainty (eco/counter_clear/synth_margin.sdc), because it is placed
+  without the flow's timing-driven placement.
+- **Run time.** About 11 minutes from the 1.1 database to the ECO's final
+  stage, against about 18 for a full rebuild of the 1.1 layout.
+
+The views of 1.2 stand in views/counter_clear (LEF, Liberty at SS, TT and FF,
+manifest), written by `make eco-views eco-views-save` and compared by the
+sign-off's rebuilt check. The LEF equals 1.1's below its first line, so the
+block keeps its pins. The bank-to-macro table and the pin table are those of
+1.1, since no macro or pin moved.
+
+| figure | 1.0 (layout of 990292d) | 1.1 (layout of 79901a3) | 1.2 (layout of aa82284) |
+|---|---|---|---|
+| setup, func SS | +38.4 ps | +57.8 ps | +39.8 ps |
+| hold, FF / SS | +6.1 / +26.6 ps | +6.1 / +14.3 ps | +6.4 / +15.7 ps |
+| cell area | 14,041.9 um2 | 13,820.1 um2 | 13,867.1 um2 |
+| power at the workload | 134.886 mW | 134.27 mW | 134.29 mW |
+| IR drop VDD / VSS | 1.80% / 1.89% | 1.78% / 1.88% | 1.78% / 1.88% |
+| mutants, all / control | | 93.3% / 80.0% | 90.0% / 80.0% |
+| CI time | 61 min | 27.3 min | 33.1 min (with a sign-off run beside it) |
 
 ## Release 1.1
+
+Release 1.1 was signed off by `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone at commit `e1ca787` (SIGNOFF PASS grayling_mgt: 30 passed; not
+applicable: frozen, antenna, levels, faults), on the layout built by the flow
+of commit `6bb2b8f` from the RTL of commit `0149e68`. Its RTL, constraints,
+bench, flow and configuration stand unchanged in this checkout: `make gds
+views` rebuilds its layout (the same DEF, SHA-256 `b16edf94`) and
+`make signoff-frozen SIGNOFF_FLAGS=--release` runs its sign-off with
+signoff/grayling_mgt.toml. Its open items, which 1.2 keeps, were: 120 of the
+496 windows never read by the sampled DRC in 29 draws on its GDS, hold at FF
+only 1.1 ps beyond the 5 ps kept for the chip, one delay cell on each `pt_in`
+bit, hand-off models about 21 ps pessimistic on 76 lane outputs at SS, and
+the bench's errors run at 16 walkers, which stops on its own watchdog.
 
 Release 1.1 is the first power release. It keeps the function, the ports and
 every 1.0 target, and changes the following.
@@ -159,10 +232,11 @@ run `make signoff SIGNOFF_FLAGS=--release`; its README gives its figures.
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, ECO and GDS scripts with their settings, the view, table, picture and record generators |
 | checks/ | the project's own checks: scan shift, four-state reset, pass-through, chains, SLVT share, utilization, clock gating, the hand-off views |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configurations of release 1.1 and of the counter_clear ECO (release 1.2), the specification's limits and the pending list |
+| eco/ | the functional ECO of release 1.2 (counter_clear): its RTL and test patches, the points it names, the hash of its start, its synthesis margin and the frozen check's exceptions, and the make rules of ECO stages |
 | doc/ | specification, interface, design review and integration notes, and the macro map and pin table generated from the layout |
 | runs/ | the run table (runs/runs.csv), a record of each run that decided something, and the pictures of the runs |
-| views/ | the committed hand-off LEF and Liberty models, and the manifest of the other views |
+| views/ | the committed hand-off LEF and Liberty models of release 1.1, and the manifest of the other views; views/counter_clear holds those of release 1.2 |
 
 ## Building and testing
 
@@ -175,7 +249,7 @@ The test command is `make ci` (what `.ci/run` calls).
 
 | command | result |
 |---|---|
-| `make ci` | as one parallel make of six jobs: model tests, case check, sign-off of lock, design and bench, and mutants, beside the flow through detailed routing, the ECO stage and the final stage; the floorplan check, early sign-off and equivalence on the placed design, the clock report on the tree, and the six final timing sessions, the routed-design gate, the goals, equivalence of the final netlist and the own checks on the final layout |
+| `make ci` | as one parallel make of six jobs: model tests, case check, sign-off of lock, design and bench, mutants, and lock, design and bench of the ECO's configuration, beside the 1.1 flow through detailed routing, the ECO stage and the final stage; the floorplan check, early sign-off and equivalence on the placed design, the clock report on the tree, and the six final timing sessions, the routed-design gate, the goals, equivalence of the final netlist and the own checks on the final layout; then the counter_clear ECO through detailed routing on that layout, its router gate and the equivalence of its netlist with the patched RTL |
 | `make bench` | every testbench run in Verilator |
 | `make synth`, `make place`, `make eco`, `make gds` | synthesis, layout through placement, through the ECO stage on the routed layout, through GDS |
 | `make goals` | the outline and bench goals of the locked limits on the final layout |
@@ -191,4 +265,12 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make final-timing` | the final layout timed one mode and corner a session as sign-off times it, into build/layout/reports/final_timing.tsv |
 | `make records` | the worst paths, the flow against sign-off, the hold buffer census and the power by group of the newest layout and sign-off run, for runs/; `make record-drc` places the drc windows of several runs on the die's grid and lists those that no run read |
 | `make drc-seeds` | further draws of the sampled DRC on the final GDS, one sign-off run a seed (`DRC_SEEDS`) |
-| `make signoff` | the layout to GDS and the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), then the routed-design gate, clock report and own checks |
+| `make signoff` | release 1.2: the 1.1 layout, the ECO on it to GDS and the ECO's hand-off views, the whole sign-off run of signoff/grayling_mgt_counter_clear.toml (`SIGNOFF_FLAGS=--release` for the release bars), then the ECO's routed-design gate, clock report and own checks |
+| `make signoff-frozen` | the same for the frozen release 1.1 on signoff/grayling_mgt.toml |
+| `make eco-sources`, `make eco-synth`, `make eco-cone` | the frozen sources with the ECO's patches (eco/counter_clear) applied in build/eco/counter_clear/src; their synthesis; the changed points and the cone to copy |
+| `make eco-patch`, `make eco-timing`, `make eco-final`, `make eco-gds` | the ECO on the 1.1 database: cone copy, sweep, placement and incremental route; then the 1.1 timing ECO stage, final stage and GDS on it |
+| `make eco-patch-check`, `make eco-equiv`, `make eco-route-check` | the patch stage's router markers and open nets; equivalence of the ECO netlist with the patched RTL; the routed-design gate of the ECO's final stage |
+| `make eco-views`, `make eco-views-save`, `make eco-views-check` | the ECO's hand-off views, their copy to views/counter_clear, and their rebuild and comparison |
+| `make eco-checks`, `make eco-check-clocks`, `make eco-signoff-quick` | the own checks and the clock report on the ECO's layout; lock, design and bench of the ECO's configuration |
+| `make eco-except` | the frozen check's exceptions (eco/counter_clear/frozen_except.toml) from the patch stage's list of removed cells |
+| `make eco-windows`, `make eco-record-drc ECO_DRC_RUNS=...` | the DRC windows that the ECO changed, and which drc draws on the ECO's GDS read them |
