@@ -64,7 +64,7 @@ the same.
 | first-copy latency, uncontended | at most 9 cycles | 8 | 8 | bench `test=latency`, whole run |
 | sustained rate over min(walkers/10, 4) | at least 0.95 | 1.00 (4.000 copies a cycle) | 1.00 | bench `test=workload`, whole run |
 | clearing reads add up to the events | exact | exact in every phase of `test=counter_clear` | (no clear) | bench, whole run |
-| synthesized cells | about 85,000 (lock: at most 146,000) | 72,660 (reference), 72,891 (cone's synthesis) | 72,415 | size check at 10822ed and in the whole run |
+| synthesized cells | about 85,000 (lock: at most 146,000) | 72,660 (the reference), 73,002 (the cone's synthesis at the ECO's margin) | 72,415 | size check at 10822ed and in the whole run |
 | setup, SS 0.63 V 100 C, 5% OCV, 27 ps | slack at least 0 | +39.8 ps func, +4.82 ns shift; +215.4 / +272.9 ps func at TT / FF | +57.8 ps func | whole run |
 | hold at SS and FF, 8 ps | at least 0; +5 ps kept for the chip | +6.4 ps at FF, +15.7 ps at SS, both modes | +6.1 / +14.3 ps | whole run |
 | port registers near the mean clock arrival | 5% or 30 ps | within 29.8 ps | within 29.7 ps | whole run (clocks) |
