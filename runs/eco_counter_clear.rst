@@ -225,3 +225,26 @@ with the scan table and floorplan of 1.1: all ten pass. The 16 chains hold
 on all 576 bits; 13,111 of 17,128 registers (76.5%) are behind a clock gate,
 85.14% without the pass-through; SLVT is 13.89% of logic cells and 12.49% of
 all instances.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at 10822ed gave
+``SIGNOFF PASS grayling_mgt_counter_clear: 30 passed; not applicable: lock,
+antenna, levels, faults`` in 80 minutes, with the same figures as the whole
+run (runs/signoff.rst, section Release 1.2). Its 1.1 DEF had SHA-256
+``b16edf94`` and its ECO DEF ``fb78e5c5``, the hash in the committed
+manifest of views/counter_clear.
+
+DRC windows
+-----------
+
+``flow/eco_windows.py`` compares the 1.1 and 1.2 DEFs: 4,728 nets differ in
+their routing or pins and 1,884 cells were added and 1,352 removed, which
+touches 462 of the die's 496 windows, 149 of them under a changed cell. The
+drc draws on the 1.2 GDS so far are the whole run's default draw and seeds 2
+and 3, each with 0 markers beyond the stock classes. Together they read 217
+windows, 212 of them changed ones (101 of the 149 under cells).
+runs/drc_windows_counter_clear.rst (``make eco-record-drc``) lists the
+changed windows not yet read. Seeds 4 and 5 were running when this record
+was written, and 12 draws are the aim.
