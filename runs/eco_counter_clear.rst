@@ -243,8 +243,9 @@ DRC windows
 their routing or pins and 1,884 cells were added and 1,352 removed, which
 touches 462 of the die's 496 windows, 149 of them under a changed cell. The
 drc draws on the 1.2 GDS so far are the whole run's default draw and seeds 2
-and 3, each with 0 markers beyond the stock classes. Together they read 217
-windows, 212 of them changed ones (101 of the 149 under cells).
-runs/drc_windows_counter_clear.rst (``make eco-record-drc``) lists the
-changed windows not yet read. Seeds 4 and 5 were running when this record
-was written, and 12 draws are the aim.
+to 5 (``signoff run ... --only drc --seed N``, each with its own folder, about
+72 minutes each at two jobs beside other runs), each with 0 markers beyond the
+stock classes. Together they read 270 windows, 259 of them changed ones (119
+of the 149 under cells). runs/drc_windows_counter_clear.rst
+(``make eco-record-drc``) lists the 203 changed windows not yet read. Seven
+more draws would reach the 12 that the plan allows.

@@ -78,7 +78,7 @@ the same.
 | SLVT share of instances | at most 32% | 13.89% of logic cells, 12.49% of all | 13.76%, 12.39% | `make eco-checks` at 10822ed |
 | clock gating throughout | every ungated register listed with its reason | 76.5% of registers behind a gate, 85.14% without the pass-through; the clear joins the counters' gate enables | 76.55%, 85.14% | `make eco-checks` at 10822ed |
 | starting utilization, 2:1 outline | 57%; die 46,200 to 46,230 um2, aspect 1.99 to 2.01 | unchanged: die 304.02 x 152.01 um (46,214 um2, 2.00) | the same | whole run (goals, frozen outline) |
-| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 217 of 496 windows (3 draws); LVS clean | 376 of 496 windows (29 draws) | release run; the whole run's drc draw and seeds 2 and 3 (runs/drc_windows_counter_clear.rst) |
+| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 270 of 496 windows (5 draws); LVS clean | 376 of 496 windows (29 draws) | release run; the whole run's drc draw and seeds 2 to 5 (runs/drc_windows_counter_clear.rst) |
 | equivalence | equal to the patched RTL | equiv (reference) and rtl pass; our own check of the patch stage's netlist passes | | equiv at 10822ed, rtl in the whole run, `make eco-equiv` |
 | line and branch coverage | at least 90% | 99.4% lines, 99.2% branches | 99.3%, 98.9% | whole run |
 | mutants caught | 85% of 30, 70% of 20 | 90.0%, 80.0% | 93.3%, 80.0% | whole run (runs/mutants.rst) |
@@ -93,8 +93,8 @@ coverage, mutants and CI time.
 
 Open:
 
-- The sampled DRC on the 1.2 GDS has read 212 of the 462 windows that the
-  ECO changed (101 of the 149 under a new or removed cell) in 3 draws, all
+- The sampled DRC on the 1.2 GDS has read 259 of the 462 windows that the
+  ECO changed (119 of the 149 under a new or removed cell) in 5 draws, all
   with 0 markers beyond the stock classes. Draws go on, one seed a run, up to
   12; runs/drc_windows_counter_clear.rst lists the windows not yet read.
   Rerouted wires reach 462 windows because the router moved 4,711 nets,
