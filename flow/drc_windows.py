@@ -266,11 +266,13 @@ def main():
                         ("crossed by a rerouted wire only", str(len(changed) - len(under_cells)),
                          str(sum(1 for cell in changed if cell not in under_cells and cell in reads)),
                          str(sum(1 for cell in changed if cell not in under_cells and cell not in reads)))])
-            out.write("Changed windows that no run read (column, row: centre x, y in um)::\n\n")
-            cells = [f"{c:2d}, {r:2d}: {centre((c, r))}" for c, r in unread]
-            for start in range(0, len(cells), 4):
-                out.write("    " + "   ".join(cells[start:start + 4]) + "\n")
-            out.write("\n")
+            for title, group in (("under a new or removed cell", [cell for cell in unread if cell in under_cells]),
+                                 ("crossed by a rerouted wire only", [cell for cell in unread if cell not in under_cells])):
+                out.write(f"Changed windows {title} that no run read (column, row: centre x, y in um)::\n\n")
+                cells = [f"{c:2d}, {r:2d}: {centre((c, r))}" for c, r in group] or ["none"]
+                for start in range(0, len(cells), 4):
+                    out.write("    " + "   ".join(cells[start:start + 4]) + "\n")
+                out.write("\n")
             print(f"drc-windows: {len(changed) - len(unread)} of {len(changed)} changed windows read")
 
     print(f"drc-windows: {len(reads)} of {columns * rows} windows read, {len(never)} never, written to {args.out}")
