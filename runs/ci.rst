@@ -99,4 +99,25 @@ beside the sign-off run. The clone's 1.1 DEF kept SHA-256 ``b16edf94``, and
 its ECO patch stage wrote the same DEF as the working build (SHA-256
 ``c9bcce25``).
 
-Not measured: the run alone on the machine.
+``.ci/run`` in a clean clone at commit 700ef47 with an empty home, alone on
+the machine::
+
+    ci: 18 passed, 0 failed
+    ci wall 1530.41 s
+
+The run took 25.5 minutes, inside the 35 that release 1.2 allows.
+
+=============================================  ========  =======
+step (clean clone, 700ef47)                    ended at  minutes
+=============================================  ========  =======
+1.1 flow through the final stage               16:29
+ECO patch stage (cone, place, route)           19:49     3.3
+equivalence of the ECO netlist                 24:43
+six final timing sessions of 1.1               25:29
+end of the run                                 25:30
+=============================================  ========  =======
+
+Times are from the start of the test command, read from the files that each
+step wrote. The ECO's steps end inside the 1.1 timing sessions, so the 1.1
+layout still sets the time. Its final stage ended at 16:29, against 18:45 in
+the 1.1 run at ba0bac7; we have not traced that difference.

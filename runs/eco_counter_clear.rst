@@ -59,21 +59,21 @@ What failed on the way
 Each row is a run of the patch stage on the 1.1 database. The first four
 were stopped or judged at global route or on placement wires.
 
-==  ===============================================  ==========  =============  ==================
-#   change                                           GR overflow  router markers  setup SS
-==  ===============================================  ==========  =============  ==================
-1   cone cells at the plain mean of their neighbours  5,711        about 2,000     not reached
-2   net-weighted mean, one site of padding,           1,310        0 in 125 s      -208.4 ps routed
-    the flow's layer adjustment
-3   setup repair on placement wires, sizes and        1,310        0               -150.5 ps routed
-    buffers alone
-4   the global placer for the new cells               104          not run         -72.7 ps placed
-    (start cells fixed), repair may rebuild
-5   the cone synthesised at 150 ps of setup           128          0               +28.2 ps routed
-    uncertainty
-6   each cone cell copied once                        (as 5)       0               +39.6 ps routed
-7   escaped brackets in the copied cells' names       (as 5)       0               +39.6 ps routed
-==  ===============================================  ==========  =============  ==================
+=  ================================================  ===========  ==============  ================
+#  change                                            GR overflow  router markers  setup SS
+=  ================================================  ===========  ==============  ================
+1  cone cells at the plain mean of their neighbours  5,711        about 2,000     not reached
+2  net-weighted mean, one site of padding,           1,310        0 in 125 s      -208.4 ps routed
+   the flow's layer adjustment
+3  setup repair on placement wires, sizes and        1,310        0               -150.5 ps routed
+   buffers alone
+4  the global placer for the new cells               104          not run         -72.7 ps placed
+   (start cells fixed), repair may rebuild
+5  the cone synthesised at 150 ps of setup           128          0               +28.2 ps routed
+   uncertainty
+6  each cone cell copied once                        (as 5)       0               +39.6 ps routed
+7  escaped brackets in the copied cells' names       (as 5)       0               +39.6 ps routed
+=  ================================================  ===========  ==============  ================
 
 - Run 1: the legaliser packed each counter's adder into a blob under the
   pass-through bus, where few tracks run east-west. The router hovered near
@@ -241,11 +241,22 @@ DRC windows
 
 ``flow/eco_windows.py`` compares the 1.1 and 1.2 DEFs: 4,728 nets differ in
 their routing or pins and 1,884 cells were added and 1,352 removed, which
-touches 462 of the die's 496 windows, 149 of them under a changed cell. The
-drc draws on the 1.2 GDS so far are the whole run's default draw and seeds 2
-to 5 (``signoff run ... --only drc --seed N``, each with its own folder, about
-72 minutes each at two jobs beside other runs), each with 0 markers beyond the
-stock classes. Together they read 270 windows, 259 of them changed ones (119
-of the 149 under cells). runs/drc_windows_counter_clear.rst
-(``make eco-record-drc``) lists the 203 changed windows not yet read. Seven
-more draws would reach the 12 that the plan allows.
+touches 462 of the die's 496 windows, 149 of them under a changed cell. We
+ran twelve drc draws on the 1.2 GDS, the most that the plan allows: the whole
+run's default draw and seeds 2 to 12 (``signoff run ... --only drc --seed N``,
+each with its own folder). Seeds 2 to 5 took about 72 minutes each at two
+jobs beside other runs, and seeds 6 to 12 ran seven at once at two jobs each
+in 67 to 73 minutes. Every draw passed with 0 markers beyond the stock
+classes::
+
+    PASS  drc          3 of 3 items passed, 4385 s
+            note: 91467 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Together they read 332 of the 496 windows and 315 of the 462 changed ones
+(138 of the 149 under cells). runs/drc_windows_counter_clear.rst
+(``make eco-record-drc``) lists the 147 changed windows that no draw read: 11
+under a new or removed cell and 136 crossed only by rerouted wires. 103 of
+them lie more than half over macros, where a draw picks a window about a
+tenth as often as elsewhere (0.31 reads a window in twelve draws, against 3.33), so
+further draws would add few of them. These windows stay unchecked by the
+sign-off's DRC.

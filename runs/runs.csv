@@ -42,3 +42,5 @@ ci_1_2,2026-12-22,aa82284,ci,,,,,,,,.ci/run in a clean clone: 18 passed in 33.1 
 release_1_2,2026-12-22,10822ed,sign-off,0.0398,0.000,0.0064,,0,13867.1,,make signoff --release in a clean clone: SIGNOFF PASS grayling_mgt_counter_clear with 30 passed and nothing open; views rebuilt equal; all 26 record figures agree; see Sign-off (Release 1.2)
 eco_cc_rtl_frozen,2026-12-22,10822ed,sign-off,,,,,,,,rtl of the ECO netlist against the 1.1 RTL: FAIL as expected on 385 registers, all named by the change; see ECO counter_clear
 drc_seeds_1_2,2026-12-22,10822ed,sign-off,,,,,0,,,drc with --seed 2 to 5 on the 1.2 GDS: all PASS with 0 markers beyond the stock classes; 270 of 496 windows with the whole run's draw; 259 of the 462 changed windows read; see ECO counter_clear
+drc_seeds_6_12_1_2,2026-12-22,700ef47,sign-off,,,,,0,,,drc with --seed 6 to 12 on the 1.2 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw and seeds 2 to 5 they read 332 of 496 windows and 315 of the 462 changed windows; see ECO counter_clear
+ci_alone_1_2,2026-12-22,700ef47,ci,,,,,,,,.ci/run in a clean clone alone on the machine: 18 passed in 25.5 min; see CI time (Release 1.2)

@@ -50,7 +50,8 @@ The design is **signed off** at release 1.2.
   The run took 80 minutes (runs/signoff.rst, section Release 1.2). The clone
   was the one in which `.ci/run` had passed at aa82284, brought to 10822ed
   by a fast-forward; no layout source changed in between.
-- `.ci/run` in a clean clone at commit `aa82284` passed in 33.1 minutes with a
+- `.ci/run` in a clean clone at commit `700ef47`, alone on the machine,
+  passed in 25.5 minutes (18 steps), and in 33.1 minutes at `aa82284` with a
   whole sign-off run beside it (runs/ci.rst).
 
 `signoff/pending` is empty. Figures are from the whole sign-off run of the
@@ -78,11 +79,11 @@ the same.
 | SLVT share of instances | at most 32% | 13.89% of logic cells, 12.49% of all | 13.76%, 12.39% | `make eco-checks` at 10822ed |
 | clock gating throughout | every ungated register listed with its reason | 76.5% of registers behind a gate, 85.14% without the pass-through; the clear joins the counters' gate enables | 76.55%, 85.14% | `make eco-checks` at 10822ed |
 | starting utilization, 2:1 outline | 57%; die 46,200 to 46,230 um2, aspect 1.99 to 2.01 | unchanged: die 304.02 x 152.01 um (46,214 um2, 2.00) | the same | whole run (goals, frozen outline) |
-| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 270 of 496 windows (5 draws); LVS clean | 376 of 496 windows (29 draws) | release run; the whole run's drc draw and seeds 2 to 5 (runs/drc_windows_counter_clear.rst) |
+| routing, DRC, LVS | clean | 0 router violations; 0 DRC markers beyond the stock classes in 332 of 496 windows (12 draws), 315 of the 462 that the ECO changed; LVS clean | 376 of 496 windows (29 draws) | release run; the whole run's drc draw and seeds 2 to 12 (runs/drc_windows_counter_clear.rst) |
 | equivalence | equal to the patched RTL | equiv (reference) and rtl pass; our own check of the patch stage's netlist passes | | equiv at 10822ed, rtl in the whole run, `make eco-equiv` |
 | line and branch coverage | at least 90% | 99.4% lines, 99.2% branches | 99.3%, 98.9% | whole run |
 | mutants caught | 85% of 30, 70% of 20 | 90.0%, 80.0% | 93.3%, 80.0% | whole run (runs/mutants.rst) |
-| CI time | at most 35 minutes | 33.1 minutes with a sign-off run beside it | 27.3 minutes | `.ci/run` in a clean clone at aa82284 (runs/ci.rst) |
+| CI time | at most 35 minutes | 25.5 minutes alone, 33.1 with a sign-off run beside it | 27.3 minutes | `.ci/run` in clean clones at 700ef47 and aa82284 (runs/ci.rst) |
 
 Closed for 1.2: the change and its tests, the review, the ECO's cone,
 targets and frozen check, function, latency and rate, setup and hold in both
@@ -93,12 +94,13 @@ coverage, mutants and CI time.
 
 Open:
 
-- The sampled DRC on the 1.2 GDS has read 259 of the 462 windows that the
-  ECO changed (119 of the 149 under a new or removed cell) in 5 draws, all
-  with 0 markers beyond the stock classes. Draws go on, one seed a run, up to
-  12; runs/drc_windows_counter_clear.rst lists the windows not yet read.
-  Rerouted wires reach 462 windows because the router moved 4,711 nets,
-  some of them long.
+- The sampled DRC on the 1.2 GDS read 315 of the 462 windows that the ECO
+  changed (138 of the 149 under a new or removed cell) in 12 draws, the most
+  that the plan allows, all with 0 markers beyond the stock classes. The
+  other 147 changed windows (11 under a changed cell, 136 crossed only by
+  rerouted wires, 103 of them more than half over macros) were never read,
+  and runs/drc_windows_counter_clear.rst lists them. Rerouted wires reach 462
+  windows because the router moved 4,711 nets, some of them long.
 - Hold at FF has 1.4 ps beyond the +5 ps kept for the chip (1.1 in 1.1).
 - The models, the `pt_in` delay cells and the errors run at 16 walkers stand
   as in 1.1 (section Release 1.1).
@@ -148,7 +150,8 @@ block keeps its pins. The bank-to-macro table and the pin table are those of
 | power at the workload | 134.886 mW | 134.27 mW | 134.29 mW |
 | IR drop VDD / VSS | 1.80% / 1.89% | 1.78% / 1.88% | 1.78% / 1.88% |
 | mutants, all / control | | 93.3% / 80.0% | 90.0% / 80.0% |
-| CI time | 61 min | 27.3 min | 33.1 min (with a sign-off run beside it) |
+| DRC windows read | 218 of 496 | 376 of 496 (29 draws) | 332 of 496 (12 draws) |
+| CI time | 61 min | 27.3 min | 25.5 min (33.1 with a sign-off run beside it) |
 
 ## Release 1.1
 
