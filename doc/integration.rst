@@ -44,7 +44,12 @@ The SRAM timing view of the kit is typical only, and we derate it by 10%, so
 Liberty figures that include a macro path are estimates. We write the models
 from an SDC without the input driving cell, because a model would count it into
 every arc, and we leave out path exceptions with ``-through`` or ``-to`` (the
-crossing bounds), which can only make them tighter.
+crossing bounds), which can only make them tighter. Each corner's model is
+written in a session with only that corner loaded, because with several
+corners loaded the fast model takes the slow corner's clock-to-output and
+hides hold misses at the chip. In the 1.2 models the clock-to-output of the
+292 ``rep_`` outputs runs from 193 to 238 ps at FF and from 325 to 417 ps at
+SS, both at the smallest slew and load of the tables.
 
 The chip must use the models as follows.
 
