@@ -55,12 +55,7 @@ drc-seeds: $(LAYOUT_DIR)/final.gds
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-# Release 1.2 is the ECO on the frozen 1.1 layout, so the sign-off builds both and judges the ECO.
-signoff: eco-signoff
-
-# The frozen release 1.1 on its own configuration
-.PHONY: signoff-frozen
-signoff-frozen: gds views
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) route-check check-clocks checks || status=1; \
@@ -73,9 +68,9 @@ signoff-frozen: gds views
 # threads (a layout stage 8, a timing session 2, a sign-off run 4), so six at a time fit the
 # machine's 15 cores for most of the run.
 CI_JOBS     = 6
-CI_FUNCTION = model-test cases-check signoff-quick mutants eco-signoff-quick
+CI_FUNCTION = model-test cases-check signoff-quick mutants
 CI_LAYOUT   = place check-floorplan early-placed equiv-placed check-clocks final \
-              final-timing route-check goals equiv-final ci-checks eco-patch-check eco-equiv
+              final-timing route-check goals equiv-final ci-checks
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)
 
 .PHONY: ci-function ci-checks

@@ -73,7 +73,8 @@
       "+test=mgmt_reset",
       "+test=handshake",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,7 +2,13 @@
 # The ECO starts from the final database of the frozen flow in build/layout. Its patched sources,
 # netlists and layout stages stand in build/eco/NAME.
 
-ECO          ?= counter_clear
+# An ECO is named on make's command line (ECO=NAME), with its patches and configuration in eco/NAME.
+ECO          ?=
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO)),)
+$(error name the ECO, as in make eco-patch ECO=NAME)
+endif
+endif
 ECO_DIR      := $(BUILD)/eco/$(ECO)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_LAYOUT   := $(ECO_DIR)/layout

@@ -304,7 +304,7 @@ class GraylingModel:
         if opcode == CORRUPT_ENTRY:
             return self.corrupt_entry(arg0, arg1 | (arg2 << 32))
         if opcode == READ_COUNTER:
-            return self.read_counter(arg0)
+            return self.read_counter(arg0, arg1)
         if opcode == SET_CREDITS:
             return Result(OK)
         if opcode == READ_FREE:
@@ -474,11 +474,15 @@ class GraylingModel:
         self.entries[where] = ENTRY_CODE.encode(entry) ^ (mask & ((1 << 64) - 1))
         return Result(OK)
 
-    def read_counter(self, arg0):
+    def read_counter(self, arg0, arg1=0):
+        """ARG1 bit 0 clears the counter at the edge that reads it."""
         index = arg0 & 0xF
         if index >= COUNTERS:
-            return Result(OK)
-        return Result(OK, self.counters[index] & 0xFFFFFFFF, 0, 0xFFFFFFFF, 0)
+            return self._fail(BAD_ARGUMENT)
+        value = self.counters[index] & 0xFFFFFFFF
+        if arg1 & 1:
+            self.counters[index] = 0
+        return Result(OK, value, 0, 0xFFFFFFFF, 0)
 
     def read_free(self, arg0):
         free = self.free[arg0 & 7]

@@ -42,11 +42,15 @@ OP_HANDSHAKE_STEP = 21
 OP_REG_POLL = 22
 OP_BOOKING_WATCH = 23
 OP_FOLLOW_CHECK = 24
+OP_SUM_CHECK = 25
+OP_CLEAR_RESET = 26
+OP_ZERO_CHECK = 27
 
 # OPERATION FLAGS
 FLAG_NOWAIT = 1
 FLAG_POLL = 2
 FLAG_DYNAMIC = 4
+FLAG_SUM = 8
 FLAG_ALIGN = 1
 
 # EGRESS MODES
@@ -108,6 +112,7 @@ class Case:
         self.drops_known = True
         self.shared_copies = {}
         self.credits = CREDITS
+        self.cleared = [0] * gm.COUNTERS
         self.mark(name)
 
     # OPERATION WORDS
@@ -319,6 +324,7 @@ class Case:
     # RESETS
     def core_reset(self, width=8, probe_group=None, align=False):
         self.model.core_reset()
+        self.cleared = [0] * gm.COUNTERS
         probe = ALL
         if probe_group is not None:
             probe = self.descriptor(probe_group)
@@ -330,6 +336,42 @@ class Case:
 
     def mgmt_reset(self, width=5):
         self.op(OP_MGMT_RESET, fields=[width])
+
+    # CLEARING READS
+    def clear_counter(self, index, exact=True):
+        """A clearing read, its value added to the bench's sum for the counter.
+
+        Under traffic the model has already counted every packet sent, so only the sum of a
+        counter's clearing reads up to its next check is known.
+        """
+        result = self.model.command(gm.READ_COUNTER, index, 1)
+        self.cleared[index] += result.result0
+        self.op(OP_CMD, FLAG_SUM, 0, [gm.READ_COUNTER, index, 1, 0]
+                + self._expectation(result, check_results=exact))
+
+    def sum_check(self, index, exact=True):
+        """A final clearing read at a quiet point, then the sum against the events."""
+        self.clear_counter(index, exact)
+        source = {gm.ACCEPTED: 1, gm.COPIES: 2}.get(index, 0)
+        self.op(OP_SUM_CHECK, fields=[index, self.cleared[index], source])
+        self.cleared[index] = 0
+
+    def read_counters(self, arg1=0):
+        for index in range(gm.COUNTERS):
+            self.command(gm.READ_COUNTER, index, arg1)
+
+    def clear_under_reset(self, kind, delay, index, width):
+        """kind 0 is a core reset, 1 a management reset, after the CMD write of a clearing read."""
+        self.op(OP_CLEAR_RESET, fields=[kind, delay, index, width])
+        if kind == 0:
+            self.model.core_reset()
+            self.cleared = [0] * gm.COUNTERS
+            self.in_flight = False
+            self.allocation_known = True
+            self.drops_known = True
+        else:
+            self.model.read_counter(index, 1)
+            self.cleared[index] = 0
 
     # FILES
     def write(self, folder):
@@ -371,7 +413,7 @@ def spread_ports(generator, count, low=0, high=511):
 def latency_case():
     case = start("latency")
     model = case.model
-    case.reg_read(REG_ID, 0x474D0100, 0xFFFFFF00)
+    case.reg_read(REG_ID, 0x474D0200, 0xFFFFFF00)
     case.reg_read(REG_CMD, 0)
     case.reg_read(0x20, 0)
     case.reg_write(0x20, 0x5A5A5A5A)
@@ -939,7 +981,7 @@ def mgmt_reset_case():
 
     # Register port behaviour
     case.mark("register port")
-    case.reg_read(REG_ID, 0x474D0100, 0xFFFFFF00)
+    case.reg_read(REG_ID, 0x474D0200, 0xFFFFFF00)
     for address, value in ((REG_ARG0, 0xDEADBEEF), (REG_ARG1, 0x01234567), (REG_ARG2, 0x89ABCDEF)):
         case.reg_write(address, value)
         case.reg_read(address, value)
@@ -1103,6 +1145,215 @@ def random_case(name, seed):
     return case
 
 
+# CLEARING COUNTER READS
+TRAFFIC_COUNTERS = [gm.ACCEPTED, gm.COPIES, gm.ENTRY_CORRECTED, gm.HEAD_CORRECTED,
+                    gm.WALK_UNCORRECTABLE, gm.ENTRY_UNCORRECTABLE, gm.DROP_EMPTY,
+                    gm.DROP_UNCORRECTABLE, gm.HEAD_UNCORRECTABLE]
+
+
+def stream(case, groups, count, gap=0):
+    """Packets on the given groups, sharing one stored copy list per group."""
+    indexes = [case.descriptor(case.random.choice(groups), source=400, share=True)
+               for _ in range(count)]
+    case.send(indexes, gap)
+    return indexes
+
+
+def counter_groups(case, base):
+    """Three plain groups, then one group for each traffic counter: a corrected entry, a
+    corrected head, an uncorrectable entry, an uncorrectable head and an empty group."""
+    generator = case.random
+    plain = [base, base + 1, base + 2]
+    for group in plain:
+        case.program(group, spread_ports(generator, 2))
+    corrected = case.program(base + 3, spread_ports(generator, 3))[1][2]
+    case.command(gm.CORRUPT_ENTRY, corrected, 1 << 17, 0)
+    case.program(base + 4, spread_ports(generator, 2))
+    case.command(gm.CORRUPT_HEAD, base + 4, 1 << 5)
+    uncorrectable = case.program(base + 5, spread_ports(generator, 3))[1][2]
+    case.command(gm.CORRUPT_ENTRY, uncorrectable, 0x5 << 9, 0)
+    case.program(base + 6, spread_ports(generator, 1))
+    case.command(gm.CORRUPT_HEAD, base + 6, 0x3 << 2)
+    return plain, list(range(base, base + 8)), corrected, uncorrectable
+
+
+def raise_counters(case, groups, corrected, uncorrectable, base):
+    """Every counter above 0: a walk to the limit on group base, a closed free list on group
+    base + 1, failed commands and traffic on the groups of counter_groups."""
+    model = case.model
+    loop = case.program(base, [1, 2])
+    data = model.chain(base)[1][1]
+    looped = (data & ~0x1FFF) | loop[0][2] | 1 << 56
+    mask = gm.ENTRY_CODE.encode(data) ^ gm.ENTRY_CODE.encode(looped)
+    case.command(gm.CORRUPT_ENTRY, loop[0][2], mask & ALL, mask >> 32)
+    stream(case, [base], 1)
+    case.drain()
+    case.command(gm.READ_COUNTER, gm.WALK_LIMIT_ENDS, poll=True)
+    target = model.next_allocation()
+    case.command(gm.CORRUPT_ENTRY, target, 0x6, 0)
+    case.insert(base + 1, 50)
+    stream(case, groups, 200)
+    case.drain()
+    case.command(gm.READ_HEAD, groups[6])
+    case.command(gm.READ_ENTRY, uncorrectable)
+    case.command(gm.READ_ENTRY, uncorrectable)
+    case.command(gm.READ_ENTRY, corrected)
+    assert all(model.counters)
+
+
+def counter_clear_case():
+    case = start("counter_clear")
+    model = case.model
+    case.reg_read(REG_ID, 0x474D0200, 0xFFFFFF00)
+    plain, groups, corrected, uncorrectable = counter_groups(case, 1200)
+    for index in range(gm.COUNTERS):
+        case.sum_check(index)
+
+    # Every traffic counter cleared under a descriptor every cycle, command failures between
+    case.mark("clearing reads under traffic")
+    stream(case, plain * 2 + groups, 6500)
+    case.wait(100)
+    case.op(OP_MEASURE, fields=[0])
+    for _ in range(4):
+        for index in TRAFFIC_COUNTERS:
+            case.clear_counter(index, exact=False)
+        case.command(gm.READ_COUNTER, gm.COPIES, 0xFFFFFFFE, check_results=False)
+        case.command(0)
+        case.clear_counter(gm.COMMAND_FAILED)
+    case.op(OP_MEASURE, 0, 1500, [1] + text_fields("clear_traffic_copies_per_cycle")[:10])
+    case.drain()
+    for index in TRAFFIC_COUNTERS + [gm.COMMAND_FAILED]:
+        case.sum_check(index, exact=False)
+
+    # Clears at edges that take a descriptor, then at edges with copies on every lane
+    case.mark("clearing reads at taking edges")
+    single = list(range(1230, 1246))
+    for group in single:
+        case.program(group, spread_ports(case.random, 1))
+    stream(case, single, 3500)
+    case.wait(100)
+    case.op(OP_MEASURE, fields=[0])
+    for _ in range(25):
+        case.clear_counter(gm.ACCEPTED, exact=False)
+    case.op(OP_MEASURE, 0, 900, [1] + text_fields("clear_taking_copies_per_cycle")[:10])
+    case.drain()
+    case.sum_check(gm.ACCEPTED, exact=False)
+    case.sum_check(gm.COPIES, exact=False)
+
+    case.mark("clearing reads at copy edges")
+    long = list(range(1250, 1258))
+    for group in long:
+        case.program(group, spread_ports(case.random, 8), check_every=4)
+    stream(case, long, 1800)
+    case.wait(100)
+    case.op(OP_MEASURE, fields=[0])
+    for _ in range(30):
+        case.clear_counter(gm.COPIES, exact=False)
+    case.op(OP_MEASURE, 0, 3500, [1] + text_fields("clear_copy_edge_copies_per_cycle")[:10])
+    case.drain()
+    case.sum_check(gm.COPIES, exact=False)
+    case.sum_check(gm.ACCEPTED, exact=False)
+
+    case.mark("plain reads and clears of every counter")
+    raise_counters(case, groups, corrected, uncorrectable, 1218)
+    case.read_counters(0)
+    case.read_counters(0xFFFFFFFE)
+
+    # An index above 11 ends with code 7, counted as a failed command, and clears nothing
+    case.mark("clearing read of an index above 11")
+    for index in range(gm.COUNTERS, 16):
+        case.command(gm.READ_COUNTER, index, 1)
+    case.command(gm.READ_COUNTER, 15, ALL)
+    case.read_counters(0)
+
+    # Each clear leaves the other eleven counters as they are
+    for index in [3, 0, 6, 8, 4, 7, 1, 2, 9, 5, 10, 11]:
+        case.clear_counter(index)
+        case.read_counters(0)
+    for index in range(gm.COUNTERS):
+        case.sum_check(index)
+
+    # Refused or aborted at the end of a core reset, and nothing counted after it
+    case.mark("clearing read after a core reset")
+    stream(case, plain, 400)
+    case.wait(150)
+    case.reg_write(REG_ARG0, gm.COPIES)
+    case.reg_write(REG_ARG1, 1)
+    case.core_reset(10)
+    case.refused(gm.READ_COUNTER, gm.COPIES, 1, alternative=gm.ABORTED_CORE_RESET)
+    case.wait_ready()
+    for index in range(gm.COUNTERS):
+        case.sum_check(index)
+
+    # The first accesses after a management reset write ARG1, which the reset cleared
+    case.mark("clearing read after a management reset")
+    for group in plain:
+        case.program(group, spread_ports(case.random, 2))
+    stream(case, plain + [groups[7]], 1500)
+    case.wait(100)
+    case.clear_counter(gm.ACCEPTED, exact=False)
+    case.clear_counter(gm.COPIES, exact=False)
+    case.mgmt_reset(5)
+    case.clear_counter(gm.ACCEPTED, exact=False)
+    case.clear_counter(gm.COPIES, exact=False)
+    case.clear_counter(gm.DROP_EMPTY, exact=False)
+    case.mgmt_reset(4)
+    case.clear_counter(gm.COPIES, exact=False)
+    case.clear_counter(gm.ACCEPTED, exact=False)
+    case.drain()
+    for index in (gm.ACCEPTED, gm.COPIES, gm.DROP_EMPTY):
+        case.sum_check(index, exact=False)
+
+    # A core reset after the CMD write: code 5 and every counter 0
+    case.mark("core reset during a clearing read")
+    for step, delay in enumerate(range(0, 12, 2)):
+        case.program(plain[0], spread_ports(case.random, 2))
+        stream(case, [plain[0], groups[7]], 20)
+        case.drain()
+        case.command(0)
+        case.clear_under_reset(0, delay, [0, 3, 1, 11][step % 4], 8)
+        case.command_wait(gm.Result(gm.ABORTED_CORE_RESET), check_results=False)
+        case.wait_ready()
+        case.read_counters(0)
+    case.mark("core reset in a clearing read under traffic")
+    for group in plain:
+        case.program(group, spread_ports(case.random, 2))
+    stream(case, plain, 1000)
+    case.wait(200)
+    case.clear_under_reset(0, 0, gm.COPIES, 8)
+    case.command_wait(gm.Result(gm.ABORTED_CORE_RESET), check_results=False)
+    case.wait_ready()
+    case.read_counters(0)
+
+    # A management reset after the CMD write: the clear happens and its value is lost
+    case.mark("management reset during a clearing read")
+    case.program(plain[0], spread_ports(case.random, 2))
+    for step, delay in enumerate(range(0, 40, 4)):
+        stream(case, [plain[0], groups[7]], 10 + step)
+        case.drain()
+        case.clear_under_reset(1, delay, [0, 3, 1][step % 3], 5)
+        case.reg_read(REG_STATUS, 0x000, 0x0F3)
+        case.reg_read(REG_RESULT0, 0)
+        case.reg_poll(REG_STATUS, 0x000, 0x2F3, 100)
+        stream(case, [plain[0], groups[7]], 7)
+        case.drain()
+        case.read_counters(0)
+    case.settle()
+    for index in range(gm.COUNTERS):
+        case.sum_check(index)
+
+    # Every counter raised, then a core reset of the shortest legal width
+    case.mark("every counter after a core reset")
+    _, groups, corrected, uncorrectable = counter_groups(case, 1260)
+    raise_counters(case, groups, corrected, uncorrectable, 1270)
+    case.read_counters(0)
+    case.core_reset(4)
+    case.wait_ready()
+    assert not any(model.counters)
+    case.op(OP_ZERO_CHECK)
+    return case
+
+
 CASES = {
     "latency": latency_case,
     "workload": workload_case,
@@ -1114,6 +1365,7 @@ CASES = {
     "handshake": handshake_case,
     "random1": lambda: random_case("random1", 11),
     "random2": lambda: random_case("random2", 29),
+    "counter_clear": counter_clear_case,
 }
 
 

@@ -122,5 +122,58 @@ class TableTest(unittest.TestCase):
                          [(1, False), (2, True), (3, False)])
 
 
+class CounterTest(unittest.TestCase):
+    def setUp(self):
+        self.model = gm.GraylingModel()
+        self.model.insert(*gm.insert_args(3, 5, encap=1))
+        self.model.insert(*gm.insert_args(3, 7, encap=2))
+
+    def send(self, count):
+        for handle in range(count):
+            self.model.walk(gm.descriptor(3, 0, handle))
+
+    def test_plain_read_keeps_value(self):
+        self.send(4)
+        for arg1 in (0, 0xFFFFFFFE):
+            result = self.model.command(gm.READ_COUNTER, gm.COPIES, arg1)
+            self.assertEqual((result.code, result.result0), (gm.OK, 8))
+        self.assertEqual(self.model.counters[gm.COPIES], 8)
+
+    def test_clearing_read(self):
+        self.send(3)
+        result = self.model.command(gm.READ_COUNTER, gm.ACCEPTED, 1)
+        self.assertEqual((result.code, result.result0), (gm.OK, 3))
+        self.assertEqual(self.model.counters[gm.ACCEPTED], 0)
+        self.assertEqual(self.model.counters[gm.COPIES], 6)
+        self.assertEqual(self.model.command(gm.READ_COUNTER, gm.ACCEPTED, 0).result0, 0)
+
+    def test_clearing_reads_add_up(self):
+        total = 0
+        for count in (2, 0, 5, 1):
+            self.send(count)
+            total += self.model.command(gm.READ_COUNTER, gm.COPIES, 0xFFFFFFFF).result0
+        self.assertEqual(total, 16)
+
+    def test_bad_index_clears_nothing(self):
+        self.send(2)
+        before = list(self.model.counters)
+        for index in range(gm.COUNTERS, 16):
+            result = self.model.command(gm.READ_COUNTER, index, 1)
+            self.assertEqual(result.code, gm.BAD_ARGUMENT)
+        before[gm.COMMAND_FAILED] += 16 - gm.COUNTERS
+        self.assertEqual(self.model.counters, before)
+
+    def test_index_bits_above_three_ignored(self):
+        self.send(1)
+        result = self.model.command(gm.READ_COUNTER, 0x10 | gm.COPIES, 1)
+        self.assertEqual((result.code, result.result0), (gm.OK, 2))
+        self.assertEqual(self.model.counters[gm.COPIES], 0)
+
+    def test_core_reset_clears(self):
+        self.send(2)
+        self.model.core_reset()
+        self.assertEqual(self.model.counters, [0] * gm.COUNTERS)
+
+
 if __name__ == "__main__":
     unittest.main()
