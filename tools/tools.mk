@@ -27,9 +27,16 @@ SYNTH_PARAMETERS ?=
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# The constraints follow the speed grade, whose stamp changes only with its value.
+.PHONY: synth-grade
+$(SYNTH_DIR)/grade.stamp: synth-grade
+	@mkdir -p $(SYNTH_DIR)
+	@echo '$(SPEED_GRADE)' | cmp -s - $@ || echo '$(SPEED_GRADE)' > $@
+
 # The netlist takes the time at which synthesis started, so that a source
-# edited during the run is newer and is synthesized again.
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
+# edited during the run is newer and is synthesized again. An SDC line that
+# synthesis could not run is only a warning there (SDC-002), so it fails here.
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json $(SYNTH_DIR)/grade.stamp
 	rm -rf $@ $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	touch $(SYNTH_DIR)/start.stamp
@@ -37,6 +44,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	touch -r $(SYNTH_DIR)/start.stamp $@
 	grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
+	@! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log || { rm -f $@; echo "synthesis: an SDC line was not run"; exit 1; }
 
 # EQUIVALENCE
 
