@@ -71,6 +71,7 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc = ["constraints/grayling_mgt_func.sdc"]
+vars = { SPEED_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
