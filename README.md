@@ -23,13 +23,24 @@ buffers.
 
 ## Status
 
-Release 1.2 adds a clear flag to READ_COUNTER and sets the ID version to 2.
-It is a functional ECO on the signed-off layout of release 1.1, whose RTL,
-constraints, bench and flow stay frozen (doc/spec.rst, section Release 1.2;
-runs/eco_counter_clear.rst). The RTL and test changes are patches in
-eco/counter_clear that make applies to a copy under build/, and the ECO has
-its own sign-off configuration, signoff/grayling_mgt_counter_clear.toml, with
-the locked limits and a frozen check against the 1.1 DEF.
+The trunk holds the 1.2 function in rtl/ and is being built for a second
+speed grade, release 1.3 (doc/spec.rst, section Speed grade 1250): one layout
+at 0.800 ns, signed off at 1.25 GHz and at 1.125 GHz with the same outline and
+pins. The functional constraints serve both grades (`SPEED_GRADE`, 1125 or
+1250). Until that layout is signed off, the latest signed-off release is 1.2,
+and the figures in this section are its own.
+
+The trunk's flow still builds at 0.888 ns. At the merge of the 1.2 function
+(commit `e2e7d7b`), `.ci/run` in a clean clone, alone on the machine, passed
+in 33.3 minutes (15 steps), with the layout's final timing sessions at func
+SS setup +35.3 ps and FF hold +6.2 ps.
+
+Release 1.2 added a clear flag to READ_COUNTER and set the ID version to 2.
+It was a functional ECO on the signed-off layout of release 1.1, with the RTL
+and test changes as patches applied to a copy of the frozen sources
+(runs/eco_counter_clear.rst). Those patches now stand in rtl/, model/, tb/,
+tests/cases and design.json, and the patch set and the ECO's configuration
+have left the build.
 
 The design is **signed off** at release 1.2.
 
@@ -108,6 +119,26 @@ Open:
   cells were fixed, so the ECO places its cells by wire length alone
   (runs/eco_counter_clear.rst).
 
+## Rebuilding a release
+
+Each release is rebuilt and signed off again from a clean checkout of its
+commit with the command below.
+
+| release | commit | command | configuration |
+|---|---|---|---|
+| 1.2 | `10822ed` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_counter_clear.toml (the 1.1 layout, then the ECO on it) |
+| 1.1 | `e1ca787` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
+| 1.0 | `55c3dc1` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
+
+The locked copy of the project's bench and limits now holds the 1.2 bench
+(tb/, and tests/cases with the counter_clear run) and the limits of the 1250
+grade. None of these commits has both in that form, so at each of them the
+lock check fails inside the project's workspace, and outside it, where no
+locked copy is found, it reports lock as not applicable. Each release's lock
+was judged in its own runs: the release runs of 1.0 (at `077024b`) and 1.1
+(at `e1ca787`) passed it, and for 1.2, whose release run stood outside the
+workspace, it passed in the whole sign-off run at `77811f4`.
+
 ## Release 1.2
 
 Release 1.2 is the block's first functional change after sign-off, built as an
@@ -158,11 +189,8 @@ block keeps its pins. The bank-to-macro table and the pin table are those of
 Release 1.1 was signed off by `make signoff SIGNOFF_FLAGS=--release` in a
 clean clone at commit `e1ca787` (SIGNOFF PASS grayling_mgt: 30 passed; not
 applicable: frozen, antenna, levels, faults), on the layout built by the flow
-of commit `6bb2b8f` from the RTL of commit `0149e68`. Its RTL, constraints,
-bench, flow and configuration stand unchanged in this checkout: `make gds
-views` rebuilds its layout (the same DEF, SHA-256 `b16edf94`) and
-`make signoff-frozen SIGNOFF_FLAGS=--release` runs its sign-off with
-signoff/grayling_mgt.toml. Its open items, which 1.2 keeps, were: 120 of the
+of commit `6bb2b8f` from the RTL of commit `0149e68`. Its layout has the DEF SHA-256
+`b16edf94`, which the 1.2 ECO checked before it started. Its open items, which 1.2 keeps, were: 120 of the
 496 windows never read by the sampled DRC in 29 draws on its GDS, hold at FF
 only 1.1 ps beyond the 5 ps kept for the chip, one delay cell on each `pt_in`
 bit, hand-off models about 21 ps pessimistic on 76 lane outputs at SS, and
@@ -235,11 +263,11 @@ run `make signoff SIGNOFF_FLAGS=--release`; its README gives its figures.
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, ECO and GDS scripts with their settings, the view, table, picture and record generators |
 | checks/ | the project's own checks: scan shift, four-state reset, pass-through, chains, SLVT share, utilization, clock gating, the hand-off views |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
-| signoff/ | sign-off configurations of release 1.1 and of the counter_clear ECO (release 1.2), the specification's limits and the pending list |
-| eco/ | the functional ECO of release 1.2 (counter_clear): its RTL and test patches, the points it names, the hash of its start, its synthesis margin and the frozen check's exceptions, and the make rules of ECO stages |
+| signoff/ | the sign-off configuration, the specification's limits of both speed grades and the pending list |
+| eco/ | the make rules of a functional ECO's stages; an ECO keeps its patches, points, start hash and configuration in eco/NAME (release 1.2's stand at commit `10822ed`) |
 | doc/ | specification, interface, design review and integration notes, and the macro map and pin table generated from the layout |
 | runs/ | the run table (runs/runs.csv), a record of each run that decided something, and the pictures of the runs |
-| views/ | the committed hand-off LEF and Liberty models of release 1.1, and the manifest of the other views; views/counter_clear holds those of release 1.2 |
+| views/ | the committed hand-off LEF and Liberty models of release 1.1, and the manifest of the other views; views/counter_clear holds those of release 1.2, the pin reference of later layouts |
 
 ## Building and testing
 
@@ -252,9 +280,9 @@ The test command is `make ci` (what `.ci/run` calls).
 
 | command | result |
 |---|---|
-| `make ci` | as one parallel make of six jobs: model tests, case check, sign-off of lock, design and bench, mutants, and lock, design and bench of the ECO's configuration, beside the 1.1 flow through detailed routing, the ECO stage and the final stage; the floorplan check, early sign-off and equivalence on the placed design, the clock report on the tree, and the six final timing sessions, the routed-design gate, the goals, equivalence of the final netlist and the own checks on the final layout; then the counter_clear ECO through detailed routing on that layout, its router gate and the equivalence of its netlist with the patched RTL |
+| `make ci` | as one parallel make of six jobs: model tests, case check, sign-off of lock, design and bench, and mutants, beside the flow through detailed routing, the ECO stage and the final stage; the floorplan check, early sign-off and equivalence on the placed design, the clock report on the tree, and the six final timing sessions, the routed-design gate, the goals, equivalence of the final netlist and the own checks on the final layout |
 | `make bench` | every testbench run in Verilator |
-| `make synth`, `make place`, `make eco`, `make gds` | synthesis, layout through placement, through the ECO stage on the routed layout, through GDS |
+| `make synth`, `make place`, `make eco`, `make gds` | synthesis, layout through placement, through the ECO stage on the routed layout, through GDS; `SPEED_GRADE=1250` builds against the 1.25 GHz constraints |
 | `make goals` | the outline and bench goals of the locked limits on the final layout |
 | `make performance`, `make performance-record` | the bench's workload and latency runs at 16 to 48 walkers, and their table in runs/performance.rst |
 | `make checks`, `make check-clocks` | the own checks and the clock report on the newest layout; `make check-clocks CLOCK_REPORT_DB=build/layout/final.odb CLOCK_REPORT_SPEF=build/layout/final.spef` reads the final layout as extracted |
@@ -268,12 +296,10 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make final-timing` | the final layout timed one mode and corner a session as sign-off times it, into build/layout/reports/final_timing.tsv |
 | `make records` | the worst paths, the flow against sign-off, the hold buffer census and the power by group of the newest layout and sign-off run, for runs/; `make record-drc` places the drc windows of several runs on the die's grid and lists those that no run read |
 | `make drc-seeds` | further draws of the sampled DRC on the final GDS, one sign-off run a seed (`DRC_SEEDS`) |
-| `make signoff` | release 1.2: the 1.1 layout, the ECO on it to GDS and the ECO's hand-off views, the whole sign-off run of signoff/grayling_mgt_counter_clear.toml (`SIGNOFF_FLAGS=--release` for the release bars), then the ECO's routed-design gate, clock report and own checks |
-| `make signoff-frozen` | the same for the frozen release 1.1 on signoff/grayling_mgt.toml |
-| `make eco-sources`, `make eco-synth`, `make eco-cone` | the frozen sources with the ECO's patches (eco/counter_clear) applied in build/eco/counter_clear/src; their synthesis; the changed points and the cone to copy |
-| `make eco-patch`, `make eco-timing`, `make eco-final`, `make eco-gds` | the ECO on the 1.1 database: cone copy, sweep, placement and incremental route; then the 1.1 timing ECO stage, final stage and GDS on it |
+| `make signoff` | the layout to GDS and its views, the whole sign-off run of signoff/grayling_mgt.toml (`SIGNOFF_FLAGS=--release` for the release bars), then the routed-design gate, clock report and own checks |
+| `make eco-sources ECO=NAME`, `make eco-synth`, `make eco-cone` | the sources with the ECO's patches (eco/NAME) applied in build/eco/NAME/src; their synthesis; the changed points and the cone to copy |
+| `make eco-patch`, `make eco-timing`, `make eco-final`, `make eco-gds` | the ECO on the final database: cone copy, sweep, placement and incremental route; then the timing ECO stage, final stage and GDS on it |
 | `make eco-patch-check`, `make eco-equiv`, `make eco-route-check` | the patch stage's router markers and open nets; equivalence of the ECO netlist with the patched RTL; the routed-design gate of the ECO's final stage |
-| `make eco-views`, `make eco-views-save`, `make eco-views-check` | the ECO's hand-off views, their copy to views/counter_clear, and their rebuild and comparison |
-| `make eco-checks`, `make eco-check-clocks`, `make eco-signoff-quick` | the own checks and the clock report on the ECO's layout; lock, design and bench of the ECO's configuration |
-| `make eco-except` | the frozen check's exceptions (eco/counter_clear/frozen_except.toml) from the patch stage's list of removed cells |
+| `make eco-views`, `make eco-views-save`, `make eco-views-check` | the ECO's hand-off views, their copy to views/NAME, and their rebuild and comparison |
+| `make eco-checks`, `make eco-check-clocks`, `make eco-signoff-quick`, `make eco-except` | the own checks and the clock report on the ECO's layout; lock, design and bench of the ECO's configuration; the frozen check's exceptions from the patch stage's list of removed cells |
 | `make eco-windows`, `make eco-record-drc ECO_DRC_RUNS=...` | the DRC windows that the ECO changed, and which drc draws on the ECO's GDS read them |
