@@ -125,6 +125,14 @@ the cycle. The pass-through bus should be routed straight into the west pins
 and out of the east pins on the same tracks, because its wires run straight
 across the block.
 
+At the 1.25 GHz grade (*Grayling-MGT specification*, section Speed grade
+1250) the core clock's budgets take the same share of the 0.800 ns period as
+they do of 0.888 ns, rounded up to the ps: 320 ps for ``desc_``, 401 ps for
+``rep_`` and 360 ps for ``pt_``, in and out. The ``reg_`` and scan budgets
+stay. The chip must confirm these shares with the descriptor source, the
+egress queue manager and the neighbour on the pass-through bus, because
+their side of each path shrinks by the same ratio.
+
 
 Clocks and resets
 -----------------
@@ -351,7 +359,7 @@ The pass-through bus lets the copies abut along their west and east edges:
 same heights on M4 and M6, so the chip joins them with straight wires. Each
 copy adds three flop stages on ``clk`` to the bus, which must be counted in
 the path of the unit that uses it. The two budgets of 400 ps are each the
-outside share of an 888 ps cycle and do not add up to an abutment, so the
+outside share of an 888 ps cycle (360 ps of 800 at the 1.25 GHz grade) and do not add up to an abutment, so the
 chip must time the joined path through both copies' models or netlists. The
 last flop stage stands at 0.9 of the width and the first at 0.1, so the
 joined path is one short flop-to-flop hop across the common edge.

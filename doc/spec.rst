@@ -12,7 +12,8 @@ being walked.
 The block is built flat in ASAP7 with a 1.125 GHz core clock (``clk``), a
 250 MHz management clock (``mgmt_clk``) that is asynchronous to it, 24 SRAM
 macros and about 85,000 standard cells in the estimate, built as 72,415
-synthesised cells at 48 walkers. Its ports, registers and commands, and
+synthesised cells at 48 walkers. The same layout also serves a 1.25 GHz
+grade (section Speed grade 1250). Its ports, registers and commands, and
 what is seen at them, are specified in *Grayling-MGT interface*.
 
 
@@ -1043,6 +1044,80 @@ keep every shape. The ECO's targets (cells added, removed and resized, no
 start cell moved, nets rerouted) are derived from the cone before the first
 run and stand as goals on the frozen check's figures.
 
+
+Speed grade 1250
+----------------
+
+The block is also sold at 1.25 GHz, one 256-byte cell per cycle on a
+2.56 Tb/s fabric. Both grades are served by one layout, built at 0.800 ns
+and signed off twice, at the limits of each grade, so that one LEF and one
+netlist drop into the same chip floorplan for either. Release 1.3 is that
+layout. The function, the ports and the cycle counts are those of release
+1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.125 GHz
+     - 1250 grade
+   * - core clock ``clk``
+     - 0.888 ns
+     - 0.800 ns
+   * - bound on crossings and asynchronous inputs
+     - 0.888 ns
+     - 0.800 ns
+   * - ``desc_`` budget, in and out
+     - 355 ps
+     - 320 ps
+   * - ``rep_`` budget, in and out
+     - 445 ps
+     - 401 ps
+   * - ``pt_`` budget, in and out
+     - 400 ps
+     - 360 ps
+   * - core scan ports in the functional mode
+     - 30% of the period
+     - 30% of the period
+   * - ``reg_`` budget on the 250 MHz ``mgmt_clk``
+     - 1.8 ns
+     - 1.8 ns
+   * - scan shift
+     - 100 MHz
+     - 100 MHz
+   * - uncertainty, setup and hold
+     - 27 ps, 8 ps
+     - 27 ps, 8 ps
+   * - OCV on cells and nets
+     - 5%
+     - 5%
+   * - entry and head macro at full load
+     - 1.8 mW, 1.0 mW
+     - 2.0 mW, 1.12 mW
+
+The 1250 grade's budgets are those of 1.125 GHz scaled by 0.9, the ratio of
+the periods, and rounded up to the ps, so each port keeps its share of the
+period. The macro power grows with the clock rate. Everything else stays:
+48 walkers, a hop of at most 5 cycles and a first copy within 9, the rate of
+min(WALKERS/10, 4) copies a cycle, the 24 macros, the outline (die 304.02 x
+152.01 um), the pins with their positions, layers and order, 16 scan chains
+balanced within 5%, clock gating throughout, SLVT at most 32% of the
+instances, static IR drop within 3% per rail, and signals on M1 to M7.
+
+In cycles nothing changes, so the hop is 4.0 ns at 1.25 GHz (4.44 ns at
+1.125 GHz), the first copy of 8 cycles 6.4 ns (7.1 ns), and the rate of
+4 copies a cycle 5.0 x 10^9 replications per second (4.5 x 10^9).
+
+The functional constraints serve both grades. ``SPEED_GRADE`` (1125 or 1250)
+selects the core period, the bound on crossings and the core port budgets,
+and nothing else differs. The layout is built against the 1250 grade, and
+each grade's sign-off configuration reads the same DEF with its own grade
+and its own design description, which differ from each other only in the
+core clock's period and target. At 0.800 ns the testbench's 4.0 ns
+management clock is exactly five core periods, so the 1250 runs see a single
+phase between the clocks. The 1.125 GHz runs of the same RTL and netlist keep
+the phase walk between the two clocks.
 
 Verification
 ------------
