@@ -32,6 +32,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/quick
+	signoff run signoff/$(TOP)_1250.toml -j $(SIGNOFF_JOBS) --only design --out $(BUILD)/signoff/quick_1250
 
 # The outline goals read the placement check's figures, so they wait for a layout.
 goals: $(LAYOUT_DIR)/final.odb
@@ -50,14 +51,23 @@ drc-seeds: $(LAYOUT_DIR)/final.gds
 	    || exit 1; \
 	done
 
-# The whole run, then the project's own checks on the final layout. The run compares the committed
-# views with those just built.
-# SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_FLAGS ?=
+# The whole run of each speed grade on the same layout, side by side, then the project's own checks
+# on the final layout. Each run compares the committed views with those just built, and writes to
+# build/signoff/NAME of its configuration. SIGNOFF_FLAGS=--release applies the release bars;
+# SIGNOFF_FLAGS_1250 sets the 1250 grade's flags apart, if that grade has to stay open.
+SIGNOFF_FLAGS      ?=
+SIGNOFF_FLAGS_1250 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_WHOLE_JOBS ?= 6
+SIGNOFF_GRADES      = $(TOP) $(TOP)_1250
 
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff_$(TOP).log 2>&1 & whole_1125=$$!; \
+	signoff run signoff/$(TOP)_1250.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS_1250) \
+	  > $(BUILD)/signoff_$(TOP)_1250.log 2>&1 & whole_1250=$$!; \
+	wait $$whole_1125 || status=1; wait $$whole_1250 || status=1; \
+	for name in $(SIGNOFF_GRADES); do tail -n 1 $(BUILD)/signoff_$$name.log; done; \
 	$(MAKE) route-check check-clocks checks || status=1; \
 	exit $$status
 
@@ -68,7 +78,7 @@ signoff: gds views
 # threads (a layout stage 8, a timing session 2, a sign-off run 4), so six at a time fit the
 # machine's 15 cores for most of the run.
 CI_JOBS     = 6
-CI_FUNCTION = model-test cases-check signoff-quick mutants
+CI_FUNCTION = model-test cases-check check-grades signoff-quick mutants
 CI_LAYOUT   = place check-floorplan early-placed equiv-placed check-clocks final \
               final-timing route-check goals equiv-final ci-checks
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)

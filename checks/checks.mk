@@ -82,6 +82,15 @@ checks:
 	echo "checks at $$(git rev-parse --short HEAD 2>/dev/null):"; cat $(CHECKS_DIR)/summary.txt; \
 	exit $$status
 
+# SPEED GRADES
+# The 1250 grade's design file differs from design.json only in the core clock's period and target.
+GRADE_DESIGN := design_1250.json
+GRADE_PERIOD := 0.800
+
+.PHONY: check-grades
+check-grades:
+	$(PYTHON) checks/grades.py --base design.json --grade $(GRADE_DESIGN) --clock clk --period $(GRADE_PERIOD)
+
 # SCAN SHIFT
 check-scan-shift:
 	$(call check_need,$(CHECK_NETLIST),$@)

@@ -1,0 +1,16 @@
+include = ["signoff/grayling_mgt_1250.limits.toml", "signoff/grayling_mgt_layout.toml"]
+design = "design_1250.json"
+# The constraint audit of the functional mode at SS ran past an hour on the closed layout, and the
+# default time-out stopped it, so every time-out is doubled.
+patience = 6
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grayling_mgt_func.sdc"]
+vars = { SPEED_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grayling_mgt_shift.sdc"]
