@@ -5,7 +5,7 @@ export SDC_FUNC         ?= constraints/grayling_mgt_func.sdc
 export SDC_SHIFT        ?= constraints/grayling_mgt_shift.sdc
 export LAYOUT_DIR       ?= build/layout
 # The speed grade whose constraints the flow reads: 1125 (0.888 ns) or 1250 (0.800 ns)
-export SPEED_GRADE      ?= 1125
+export SPEED_GRADE      ?= 1250
 
 # KIT
 # Synthesis maps to LVT and SLVT only, so the layout reads no RVT view either.

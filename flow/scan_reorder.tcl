@@ -3,7 +3,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CHAINS AS STITCHED
 # Each chain is followed from its scan input through buffers to the next SI pin or lockup latch
-# input, then on from that element's output, until the chain reaches its scan output.
+# input, then on from that element's output, until the chain reaches its scan output. Inverters are
+# followed too, since timing repair at placement can put an inverter pair on a flop output that
+# also feeds the next SI. The restitch below joins every SI to its predecessor's output directly.
 proc chain_loads {net} {
   set loads {}
   set nets [list $net]
@@ -18,7 +20,7 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
         lappend loads $iterm
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
