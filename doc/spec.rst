@@ -1119,6 +1119,110 @@ management clock is exactly five core periods, so the 1250 runs see a single
 phase between the clocks. The 1.125 GHz runs of the same RTL and netlist keep
 the phase walk between the two clocks.
 
+Timing plan at 0.800 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any RTL change we synthesised and placed the 1.2 RTL at 0.800 ns
+with the layout flow unchanged (scan flops, clock gates, 5% OCV and 27 ps of
+uncertainty included), routed it, and timed the routed trial at both grades
+with the sign-off timing (the run record's section Placed trial). The table
+sets each class of ends that limited 1.1 or that the trial shows near the
+bar against its 1.1 slack at 0.888 ns and its trial slack at 0.800 ns, at SS
+in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - class of ends
+     - 1.1 at 0.888 ns
+     - trial at 0.800 ns
+     - cause and fix
+   * - H4 decide (walker ``seen_port``, ``pending`` and ``entry`` to
+       ``rep_data`` and ``watch_port`` of a lane)
+     - +61.7 ps
+     - +41.7 ps
+     - The order check and lane arbitration read 48 walkers' entry
+       registers through a wide select. Synthesis at 0.800 ns maps it with
+       more SLVT and larger cells, and it closes with no RTL change. Held in
+       reserve: planned skew on the lane output registers, which the
+       ``rep_`` outputs can give (+140.5 ps).
+   * - ``desc_valid`` into the intake's stage-0 clock gate enable
+     - not in the tables
+     - +47.2 ps
+     - The 320 ps input budget leaves 480 ps for the accept logic and the
+       gate's enable setup. No change. Held in reserve: a registered
+       ``desc_valid`` ahead of the gate, which would take the first copy's
+       spare cycle (8 to 9 cycles).
+   * - walker error counts (``walk_uncorrectable`` into the pool's counter)
+     - not in the tables
+     - +50.9 ps
+     - A 48-input population count into a small adder. No change.
+   * - H0 issue (walker ``request`` to an arbiter's ``macro_row``)
+     - +57.8 ps
+     - +54.2 ps
+     - Round-robin pick of 48 requests and the address mux. No change. Held
+       in reserve: planned skew on the arbiter output registers, taken from
+       H1 transport (+256.0 ps).
+   * - statistics counters with their clear (``increment`` to ``value``)
+     - +60.5 ps
+     - +59.5 ps
+     - A 32-bit increment behind the clear's select. No change.
+   * - splice engine (command registers to ``new_count``)
+     - not in the tables
+     - +62.0 ps
+     - No change.
+   * - head read (head macro ``rd_out`` to ``head_ret_data``)
+     - +59.3 ps
+     - +74.7 ps
+     - Macro access is most of the path, and the head macros are clocked
+       ahead of their registers by the planned skew. No change. The spare
+       cycle for a head return register is not needed.
+   * - H2 entry read and H3 return
+     - not in the tables
+     - +78.2 and +81.4 ps
+     - No change.
+   * - ``rep_`` outputs at the 401 ps budget
+     - not in the tables
+     - +140.5 ps
+     - The lane output registers drive the ports through buffers alone.
+   * - pass-through at the 360 ps budget
+     - not in the tables
+     - +180.9 ps in, +182.6 ps out
+     - Three register stages with buffers alone between them.
+
+The 1.1 figures suggested that these classes would miss 0.800 ns by about
+30 ps, because 1.1 was sized against 0.888 ns. At 0.800 ns synthesis and
+repair size the same logic harder: SLVT cells rise from 12.5% to 20.1% of all
+instances (the limit is 32%), and every class closes with at least 41.7 ps at
+sign-off's SS corner. We therefore change no RTL for setup. The hop stays at
+5 cycles and the first copy at 8. A fix held in reserve is taken only if the
+layout of the release misses, and then with the path that calls for it.
+
+The trial brought two faults of the layout flow to light, and both are fixed
+at their cause.
+
+- At 0.800 ns placement repair put inverter pairs on flop outputs that also
+  feed the next scan input. The scan reorder at the tree stage followed
+  buffers alone, so its chain table stopped short on 11 of the 16 chains, and
+  the scan shift and chain checks failed on the trial. The reorder now
+  follows inverters as well, and rejoins every scan input to its
+  predecessor's output.
+- The unordered chain tails carried links between far-apart leaves, and the
+  trial took 4,586 hold buffers, 2,367 of them on scan links (1.1: 2,691 and
+  648).
+
+Hold at FF is +6.1 ps in the trial at both grades, on walker registers that
+the final hold repair leaves at its 6 ps margin. The bank 6 macro write-data
+ends, which held 1.1 and 1.2 to +6.1 and +6.4 ps, were limited by skew: that
+macro pair was clocked 11.1 ps after its write registers at FF and needed a
+hold buffer on each bit. In the trial every macro pair is clocked ahead of
+its planned target before any move (bank 6 by 36 ps at SS), so the bank 6
+ends hold +15.7 ps at FF with no hold buffer, and 12 hold buffers serve all
+macro inputs (1.1: 282). To keep it so, the clock report of the routed and
+extracted layout now fails when a macro is clocked after the earliest
+register that writes it at FF, and CI runs that report.
+
 Verification
 ------------
 

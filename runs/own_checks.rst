@@ -302,3 +302,26 @@ scan shift read the tree stage's table, ``scan_chains_cts.tsv``. The 16 chains
 keep 1,070 or 1,071 flops each. The SLVT share is 12.48% of the 93,959 logic
 cells (10.86% of all instances), and the clock gating counts are those of the
 table above, since the RTL is unchanged.
+
+
+Speed grades and macro clocks
+-----------------------------
+
+``make check-grades`` (``checks/grades.py``) compares the 1250 grade's design
+description with ``design.json`` value by value and passes only when the core
+clock's period and target are the sole differences and both equal 0.800 ns.
+At commit ee8419b it passed (2 values differ). It failed on a copy with the
+bench's time limit changed from 40 to 41 s, and on ``design.json`` itself
+given as the grade (period 0.888 ns).
+
+``make check-clocks-final`` runs the clock report on the routed database with
+its extracted parasitics. Besides the report's own limits it now fails when a
+macro is clocked after the earliest register that writes it at the FF corner,
+since a macro input needs 50 ps of hold. On the 1250 trial every macro led
+its earliest writer (bank 3 by the least, 33 ps by the report's figures). On
+a copy of the trial's database in which four HB4 delay cells were put ahead
+of the clock pin of ``g_bank[6].u_entry_bank.u_sram_sub0.u_macro`` it failed
+(176.9 ps after a writer, read with the trial's extraction, where the new nets have
+none), together with the report's clock slew limit. With
+placement wires instead of extraction the head macros' earliest writer reads
+up to 4 ps ahead of the macro, so the check holds only a routed layout.
