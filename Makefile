@@ -68,7 +68,7 @@ signoff: gds views
 	  > $(BUILD)/signoff_$(TOP)_1250.log 2>&1 & whole_1250=$$!; \
 	wait $$whole_1125 || status=1; wait $$whole_1250 || status=1; \
 	for name in $(SIGNOFF_GRADES); do tail -n 1 $(BUILD)/signoff_$$name.log; done; \
-	$(MAKE) route-check check-clocks checks || status=1; \
+	$(MAKE) route-check check-clocks check-clocks-final checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -80,7 +80,7 @@ signoff: gds views
 CI_JOBS     = 6
 CI_FUNCTION = model-test cases-check check-grades signoff-quick mutants
 CI_LAYOUT   = place check-floorplan early-placed equiv-placed check-clocks final \
-              final-timing route-check goals equiv-final ci-checks
+              final-timing route-check check-clocks-final goals equiv-final ci-checks
 CI_STEPS    = $(CI_FUNCTION) $(CI_LAYOUT)
 
 .PHONY: ci-function ci-checks

@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 # A routed database is read with its extracted parasitics, else wires are estimated from placement.
-if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+set extracted [expr {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""}]
+if {$extracted} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(CLOCK_REPORT_SPEF)
   }
@@ -146,7 +147,11 @@ foreach clock [all_clocks] {
 
 # MACROS
 # Each macro's clock arrival beside the mean arrival at the registers that write it (the fan-in
-# of its inputs) and that read it (the fan-out of its outputs), with the spread of each.
+# of its inputs) and that read it (the fan-out of its outputs), with the spread of each. A macro
+# input needs 50 ps of hold, so at the fast corner the macro must be clocked no later than the
+# earliest of its writers. In 1.1 one pair came 11 ps after its writers and every bit took a hold
+# buffer. Placement wires misjudge the head macros' writers by 10 ps or more, so only a routed and
+# extracted layout is held to this.
 proc register_clocks {pins side} {
   if {$side eq "in"} {
     set ends [get_fanin -to $pins -flat -startpoints_only]
@@ -194,9 +199,14 @@ foreach name [lsort -dictionary [dict keys $macro_pins]] {
     set arrival [latency $pin $corner clk]
     lassign [spread $writers $corner clk] write_mean write_min write_max
     lassign [spread $readers $corner clk] read_mean read_min read_max
-    puts $report [format "%-48s %-8s %8.1f %8.1f (%4.0f %4.0f) %8.1f (%4.0f %4.0f) %8.1f %8.1f" [plain $macro] $corner \
+    set verdict ""
+    if {$extracted && $corner eq "fast" && $write_min < $arrival} {
+      set verdict "FAIL, [format %.1f [expr {$arrival - $write_min}]] ps after a writer"
+      incr failures
+    }
+    puts $report [format "%-48s %-8s %8.1f %8.1f (%4.0f %4.0f) %8.1f (%4.0f %4.0f) %8.1f %8.1f  %s" [plain $macro] $corner \
       $arrival $write_mean $write_min $write_max $read_mean $read_min $read_max \
-      [expr {$write_mean - $arrival}] [expr {$read_mean - $arrival}]]
+      [expr {$write_mean - $arrival}] [expr {$read_mean - $arrival}] $verdict]
   }
 }
 close $report

@@ -166,12 +166,19 @@ check-floorplan: $(LAYOUT_DIR)/placed.odb
 # its extracted parasitics (CLOCK_REPORT_SPEF).
 CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/5_cts.odb
 CLOCK_REPORT_SPEF ?=
+CLOCK_REPORT_NAME ?= clocks
 check-clocks: $(CLOCK_REPORT_DB)
 	CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
-	  CLOCK_REPORT=$(LAYOUT_DIR)/reports/clocks.txt \
-	  $(PNR_STAGE) -log $(LOGS)/clock_report.log $(FLOW_DIR)/clock_report.tcl > $(LOGS)/clock_report.out 2>&1 \
-	  || { tail -n 30 $(LOGS)/clock_report.out; exit 1; }
-	@cat $(LAYOUT_DIR)/reports/clocks.txt
+	  CLOCK_REPORT=$(LAYOUT_DIR)/reports/$(CLOCK_REPORT_NAME).txt \
+	  $(PNR_STAGE) -log $(LOGS)/$(CLOCK_REPORT_NAME).log $(FLOW_DIR)/clock_report.tcl > $(LOGS)/$(CLOCK_REPORT_NAME).out 2>&1 \
+	  || { tail -n 30 $(LOGS)/$(CLOCK_REPORT_NAME).out; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/$(CLOCK_REPORT_NAME).txt
+
+# The routed layout with its extracted parasitics, where the macros' lead over their writers counts
+.PHONY: check-clocks-final
+check-clocks-final: $(LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory check-clocks CLOCK_REPORT_DB=$(LAYOUT_DIR)/final.odb \
+	  CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final.spef CLOCK_REPORT_NAME=clocks_final PNR_THREADS=2
 
 early-placed: $(LAYOUT_DIR)/placed.odb
 	$(MAKE) early EARLY_INPUT=$(LAYOUT_DIR)/placed.def EARLY_JOBS=4
