@@ -68,7 +68,7 @@ signoff: gds views
 	  > $(BUILD)/signoff_$(TOP)_1250.log 2>&1 & whole_1250=$$!; \
 	wait $$whole_1125 || status=1; wait $$whole_1250 || status=1; \
 	for name in $(SIGNOFF_GRADES); do tail -n 1 $(BUILD)/signoff_$$name.log; done; \
-	$(MAKE) route-check check-clocks check-clocks-final checks || status=1; \
+	$(MAKE) route-check check-clocks check-clocks-final check-pins checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

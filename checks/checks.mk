@@ -196,6 +196,14 @@ check-abstract:
 	$(call check_need,$(CHECK_VIEW_DEF),$@)
 	$(PYTHON) checks/views.py abstract --lef $(CHECK_VIEW_LEF) --def $(CHECK_VIEW_DEF)
 
+# The outline and pins of release 1.2, which every later layout keeps
+CHECK_PINS_REFERENCE := views/counter_clear/$(DESIGN_NAME).lef
+
+.PHONY: check-pins
+check-pins:
+	$(call check_need,$(CHECK_VIEW_LEF),$@)
+	$(PYTHON) checks/views.py pins --reference $(CHECK_PINS_REFERENCE) --lef $(CHECK_VIEW_LEF)
+
 check-model-timing:
 	$(call check_need,$(LAYOUT_DIR)/final.odb,$@)
 	$(call check_need,$(LAYOUT_DIR)/final.spef,$@)
@@ -224,7 +232,8 @@ check-model-timing:
 # Each view check runs on inputs spoiled on purpose, and the target passes only when every check
 # fails and names the fault. The spoiled inputs are:
 # - an abstract with a wrong height
-# - an abstract with a renamed pin, a pin on another layer and a pin moved to the south edge
+# - an abstract with a renamed pin, a pin on another layer and a pin moved to the south edge, which
+#   the pin check against release 1.2 must also catch
 # - the fast model in place of the slow one
 # - a committed slow model and manifest that differ from the rebuilt ones
 CHECK_VIEWS_BAD := $(CHECKS_DIR)/views_bad
@@ -243,6 +252,9 @@ check-views-bad:
 	grep -q 'desc_valid: a DEF port with no LEF pin' $(CHECK_VIEWS_BAD)/pins.log
 	grep -q 'clk: layer M4 in the LEF, M5 in the DEF' $(CHECK_VIEWS_BAD)/pins.log
 	grep -q 'rst_n: south edge in the LEF, north in the DEF' $(CHECK_VIEWS_BAD)/pins.log
+	! $(SUBMAKE) check-pins CHECK_VIEW_LEF=$(CHECK_VIEWS_BAD)/pins.lef > $(CHECK_VIEWS_BAD)/moved.log 2>&1
+	grep -q 'rst_n: shapes .* the reference' $(CHECK_VIEWS_BAD)/moved.log
+	grep -q 'desc_valid: a reference pin missing' $(CHECK_VIEWS_BAD)/moved.log
 
 	cp $(CHECK_VIEW_MODELS)/$(DESIGN_NAME)_fast.lib $(CHECK_VIEWS_BAD)/models/$(DESIGN_NAME)_slow.lib
 	cp $(CHECK_VIEW_MODELS)/$(DESIGN_NAME)_fast.lib $(CHECK_VIEWS_BAD)/models/$(DESIGN_NAME)_fast.lib

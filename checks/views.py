@@ -397,6 +397,38 @@ def run_same(args):
     return problems
 
 
+# PINS AGAINST A REFERENCE ABSTRACT
+# The outline and every pin's direction, layers and shapes must equal the reference's, to the nm,
+# so that the block drops into the same chip floorplan; the pin order along each edge follows.
+def run_pins(args):
+    reference = read_abstract(args.reference)
+    new = read_abstract(args.lef)
+    reference_pins, new_pins = reference["pins"], new["pins"]
+    problems = []
+    if reference["size"] != new["size"]:
+        problems.append(f"SIZE {new['size'][0]} BY {new['size'][1]}, the reference's "
+                        f"{reference['size'][0]} BY {reference['size'][1]}")
+    for name in sorted(set(reference_pins) - set(new_pins)):
+        problems.append(f"{name}: a reference pin missing from {args.lef}")
+    for name in sorted(set(new_pins) - set(reference_pins)):
+        problems.append(f"{name}: a pin that the reference does not have")
+
+    def shapes(pin):
+        return sorted((layer, tuple(round(value * 1000) for value in rect)) for layer, rect in pin["shapes"])
+
+    same = 0
+    for name in sorted(set(reference_pins) & set(new_pins)):
+        old, now = reference_pins[name], new_pins[name]
+        if old["direction"] != now["direction"]:
+            problems.append(f"{name}: direction {now['direction']}, the reference's {old['direction']}")
+        elif shapes(old) != shapes(now):
+            problems.append(f"{name}: shapes {shapes(now)} in nm, the reference's {shapes(old)}")
+        else:
+            same += 1
+    print(f"pins: {same} of {len(reference_pins)} reference pins equal in {args.lef}")
+    return problems
+
+
 # COMMANDS
 def main():
     parser = argparse.ArgumentParser()
@@ -423,11 +455,16 @@ def main():
     command.add_argument("--built", required=True)
     command.add_argument("--files", nargs="+", required=True)
 
+    command = commands.add_parser("pins")
+    command.add_argument("--reference", required=True)
+    command.add_argument("--lef", required=True)
+
     args = parser.parse_args()
     try:
         if args.command == "timing" and len(args.netlist) != len(args.model):
             raise CheckFailed("give one model table for each netlist table")
-        run = {"abstract": run_abstract, "wrapper": run_wrapper, "timing": run_timing, "same": run_same}[args.command]
+        run = {"abstract": run_abstract, "wrapper": run_wrapper, "timing": run_timing, "same": run_same,
+               "pins": run_pins}[args.command]
         problems = run(args)
     except (CheckFailed, OSError, ValueError, KeyError, IndexError) as error:
         problems = [f"could not run: {error}"]
