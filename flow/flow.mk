@@ -167,10 +167,13 @@ check-floorplan: $(LAYOUT_DIR)/placed.odb
 CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/5_cts.odb
 CLOCK_REPORT_SPEF ?=
 CLOCK_REPORT_NAME ?= clocks
+# Not PNR_THREADS, which the stage stamps hold
+CLOCK_REPORT_THREADS ?= $(PNR_THREADS)
 check-clocks: $(CLOCK_REPORT_DB)
 	CORNERS="slow typical fast" CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
 	  CLOCK_REPORT=$(LAYOUT_DIR)/reports/$(CLOCK_REPORT_NAME).txt \
-	  $(PNR_STAGE) -log $(LOGS)/$(CLOCK_REPORT_NAME).log $(FLOW_DIR)/clock_report.tcl > $(LOGS)/$(CLOCK_REPORT_NAME).out 2>&1 \
+	  $(PNR) -threads $(CLOCK_REPORT_THREADS) -no_init -exit -log $(LOGS)/$(CLOCK_REPORT_NAME).log $(FLOW_DIR)/clock_report.tcl \
+	  > $(LOGS)/$(CLOCK_REPORT_NAME).out 2>&1 \
 	  || { tail -n 30 $(LOGS)/$(CLOCK_REPORT_NAME).out; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/$(CLOCK_REPORT_NAME).txt
 
@@ -178,7 +181,7 @@ check-clocks: $(CLOCK_REPORT_DB)
 .PHONY: check-clocks-final
 check-clocks-final: $(LAYOUT_DIR)/final.odb
 	$(MAKE) --no-print-directory check-clocks CLOCK_REPORT_DB=$(LAYOUT_DIR)/final.odb \
-	  CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final.spef CLOCK_REPORT_NAME=clocks_final PNR_THREADS=2
+	  CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final.spef CLOCK_REPORT_NAME=clocks_final CLOCK_REPORT_THREADS=2
 
 early-placed: $(LAYOUT_DIR)/placed.odb
 	$(MAKE) early EARLY_INPUT=$(LAYOUT_DIR)/placed.def EARLY_JOBS=4
