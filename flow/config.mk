@@ -36,6 +36,9 @@ export M9_RESISTANCE    = 8.9e-3
 # both 2:1. The halo leaves 10 um of row in a 14 um entry channel.
 export CORE_UTILIZATION = 0.57
 export CORE_ASPECT      = 2.0
+# The outline of release 1.0 (die 304.02 x 152.01 um), which the chip floorplan holds. The netlist
+# at 0.800 ns is 0.4% larger, and the utilization alone would round to one more row.
+export CORE_ROWS        = 547
 export CORE_MARGIN      = 2.16
 export MACRO_HALO       = 2.0
 # Macros that touch break M4 spacing where their pin edges meet the next macro's obstruction, so

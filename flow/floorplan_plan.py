@@ -140,8 +140,11 @@ def main():
     # The core height is a whole number of rows and the width twice that, which is also a whole
     # number of sites, so the outline stays exactly 2:1. The die adds the margin north and south
     # and twice the margin west and east to keep the die at 2:1 too.
+    # A frozen outline gives its row count, so that a slightly larger netlist keeps the die and pins.
     core_area_target = (cell_area + macro_area) / utilization
     rows = round(math.sqrt(core_area_target / aspect) / ROW)
+    if os.environ.get("CORE_ROWS"):
+        rows = setting("CORE_ROWS", int)
     core_h = rows * ROW
     core_w = round(aspect * core_h / SITE) * SITE
     core_x0, core_y0 = 2 * margin, margin

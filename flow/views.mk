@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # The LEF abstract and one Liberty model for each corner are written from the routed database, a
 # session each. GDS, DEF, netlist, SPEF and the SDC of both modes are copied from the final stage,
+# the functional one once for each speed grade,
 # and the manifest gives their sizes and hashes. views/ holds the committed LEF, Liberty and manifest.
 export VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEWS_WORK       = $(VIEWS_DIR)/work
@@ -26,7 +27,8 @@ VIEW_GDS       = $(if $(LAYOUT_AS_IS),,$(LAYOUT_DIR)/final.gds)
 VIEW_HEADER    = Written by make views
 
 VIEW_MODELS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_,$(addsuffix .lib,$(VIEW_CORNERS)))
-VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .v .spef _func.sdc _shift.sdc)
+VIEW_GRADES = 1125 1250
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .v .spef $(VIEW_GRADES:%=_func_%.sdc) _shift.sdc)
 
 .PHONY: views views-save views-check
 
@@ -41,7 +43,10 @@ $(VIEW_COPIES) &: $(VIEW_LAYOUT) $(VIEW_GDS) $(SDC_FUNC) $(SDC_SHIFT)
 	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
 	# The extraction dates its SPEF; the view goes without the date, so that its hash repeats.
 	sed '1,20s/^\*DATE ".*"$$/*DATE ""/' $(LAYOUT_DIR)/final.spef > $(VIEWS_DIR)/$(DESIGN_NAME).spef
-	cp $(SDC_FUNC) $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+	# The functional constraints take the speed grade from SPEED_GRADE, so each grade's copy sets it.
+	for grade in $(VIEW_GRADES); do \
+	  { echo "set ::env(SPEED_GRADE) $$grade"; cat $(SDC_FUNC); } > $(VIEWS_DIR)/$(DESIGN_NAME)_func_$$grade.sdc; \
+	done
 	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
 
 $(VIEWS_DIR)/manifest.tsv: $(VIEW_COPIES) flow/views.py
