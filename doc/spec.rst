@@ -903,11 +903,12 @@ Clock trees
   The earlier macro clock also gives the read path (H2) that much more time
   and takes it from the transport stage (H1).
 - The registers that capture ``pt_in``, ``desc_`` and ``rep_credit`` are moved
-  up the tree in the same way, to about 20 ps ahead of the mean arrival and
-  never more than 30 ps ahead of it. Their inputs have a minimum delay of 0 ps
+  up the tree in the same way, to about 15 ps ahead of the mean arrival and
+  never more than 25 ps ahead of it. Their inputs have a minimum delay of 0 ps
   from the mean arrival, so a capture register clocked after the mean needs
-  hold delay on every bit. Sign-off keeps every port register within 44.4 ps
-  of the mean.
+  hold delay on every bit. Sign-off keeps every port register within 5% of
+  the period of the mean (44.4 ps at 1.125 GHz, 40.0 ps at 1.25 GHz), and the
+  routed tree moves them by up to 10 ps from the plan.
 
 
 Budgets

@@ -148,10 +148,11 @@ foreach clock [all_clocks] {
 # MACROS
 # Each macro's clock arrival beside the mean arrival at the registers that write it (the fan-in
 # of its inputs) and that read it (the fan-out of its outputs), with the spread of each. A macro
-# input needs 50 ps of hold, so at the fast corner the macro must be clocked no later than the
-# earliest of its writers. In 1.1 one pair came 11 ps after its writers and every bit took a hold
-# buffer. Placement wires misjudge the head macros' writers by 10 ps or more, so only a routed and
-# extracted layout is held to this.
+# input needs 50 ps of hold, and write data reaches it through one inverter, so at the fast corner
+# the macro must be clocked no later than the earliest register that drives its write data. In 1.1
+# one pair came 11 ps after those registers and every bit took a hold buffer. Addresses and enables
+# pass through logic and are left to hold repair. Placement wires misjudge the arrivals by 10 ps
+# or more, so only a routed and extracted layout is held to this.
 proc register_clocks {pins side} {
   if {$side eq "in"} {
     set ends [get_fanin -to $pins -flat -startpoints_only]
@@ -194,15 +195,19 @@ foreach name [lsort -dictionary [dict keys $macro_pins]] {
     }
   }
   set writers [register_clocks $inputs in]
+  set data_writers [register_clocks [get_pins $macro/wd_in*] in]
   set readers [register_clocks [get_pins $macro/* -filter "direction == output"] out]
   foreach corner $::env(CORNERS) {
     set arrival [latency $pin $corner clk]
     lassign [spread $writers $corner clk] write_mean write_min write_max
     lassign [spread $readers $corner clk] read_mean read_min read_max
     set verdict ""
-    if {$extracted && $corner eq "fast" && $write_min < $arrival} {
-      set verdict "FAIL, [format %.1f [expr {$arrival - $write_min}]] ps after a writer"
-      incr failures
+    if {$extracted && $corner eq "fast"} {
+      lassign [spread $data_writers $corner clk] data_mean data_min
+      if {$data_min < $arrival} {
+        set verdict "FAIL, [format %.1f [expr {$arrival - $data_min}]] ps after a write-data register"
+        incr failures
+      }
     }
     puts $report [format "%-48s %-8s %8.1f %8.1f (%4.0f %4.0f) %8.1f (%4.0f %4.0f) %8.1f %8.1f  %s" [plain $macro] $corner \
       $arrival $write_mean $write_min $write_max $read_mean $read_min $read_max \

@@ -119,13 +119,14 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # Planned skew (ps at SS). Each macro pair is clocked the lead ahead of the earlier of its write and
 # read registers, and the registers that capture these inputs the lead ahead of the mean arrival,
-# but none of them more than the floor ahead. Sign-off keeps port registers within 44.4 ps of the
-# mean, and the routed tree moved them by up to 10 ps from this estimate. A macro clocked 80 ps
-# ahead of its registers still left the transport stage (H1) 46 ps of setup slack.
+# but none of them more than the floor ahead. Sign-off keeps port registers within 5% of the period
+# of the mean (40.0 ps at 0.800 ns), and the routed tree moved them by up to 10 ps from this
+# estimate, so the port floor stays 15 ps inside that band. A macro clocked 80 ps ahead of its
+# registers still left the transport stage (H1) 46 ps of setup slack.
 export MACRO_CLOCK_LEAD  = 20
 export MACRO_CLOCK_FLOOR = 60
-export PORT_CLOCK_LEAD   = 20
-export PORT_CLOCK_FLOOR  = 30
+export PORT_CLOCK_LEAD   = 15
+export PORT_CLOCK_FLOOR  = 25
 export PORT_CAPTURE_INPUTS = pt_in[*] desc_valid desc_data[*] rep_credit[*]
 export SETUP_MARGIN     = 10
 # Hold is first repaired at global routing, with this margin (ps) for what extraction reads worse
