@@ -323,3 +323,115 @@ timing (about 670 ps of 817 ps) also showed no fault.
      - minor
      - Both figures are kept with the run each comes from.
      - none needed
+
+
+Release 1.3 review
+------------------
+
+Before any RTL or layout change for the 1250 grade we gave the requirements,
+the plan of the grade, the specification's section Speed grade 1250 with its
+timing plan, the trial's run record, the 1.1 worst-path tables, the
+constraints and both limit files to a reviewer who had no part in them. The
+reviewer ran no tool, read the trial's sign-off timing tables, and classed
+every setup end at SS and every hold end at SS and FF of both grades. The
+budgets, the cycle counts in ns, the replication rate, the macro power
+scaling, the constraint branches, the two design descriptions and every
+trial figure that the plan quotes were found correct. All findings are
+minor, and each was taken into the plan or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - At 0.800 ns sign-off keeps port registers within 40.0 ps of the mean
+       (44.4 ps at 0.888 ns). The trial's worst sat 33.7 ps from it, and the
+       planned skew's 30 ps floor plus the routed tree's drift of up to 10 ps
+       reaches the band exactly. The documents still gave 44.4 ps.
+     - minor
+     - Port capture registers now aim 15 ps ahead with a floor of 25 ps,
+       and the specification and settings give the band as 5% of the
+       period.
+     - clocks check of both configurations, ``make check-clocks-final``
+   * - T2
+     - The plan's table left out ten classes nearer the bar than a row it
+       held, among them a lane's clock gate enable (+52.8 ps), the intake's
+       free-walker pick (+63.5 ps) and a walker's retire decision
+       (+68.4 ps), and its H3 figure was a gate enable.
+     - minor
+     - The table now lists every class under +80 ps at SS, folded over
+       walkers, banks, lanes and bits.
+     - the same classes on the release layout (run record of the grade)
+   * - T3
+     - The head read and statistics rows set a 1.1 end against a different
+       trial end. The head read margin rests on head macros clocked 60 to
+       72 ps ahead of their readers, which the flow does not aim for, and a
+       sentence on a head return register was stale.
+     - minor
+     - Rows compare one class each, the head read row names the macro
+       lead, and the stale sentence is gone.
+     - class table and clock report of the release layout
+   * - T4
+     - The skew reserves quoted +140.5 ps and +256 ps, but the lane
+       registers drive ``rep_`` ports and are bounded by the port register
+       band to about 40 ps, and the tree stage can only move clocks earlier,
+       so neither reserve can be built by the flow as it stands.
+     - minor
+     - The plan gives each reserve its bound and says that it needs a delay
+       step in the tree stage.
+     - a layout run with the reserve, if ever taken
+   * - T5
+     - A registered ``desc_valid`` changes when descriptors are accepted
+       against walker reservation, which the cycle model and the timed
+       collision windows of the locked bench rest on.
+     - minor
+     - The plan lists the cost: the cycle model, the timed cases and a new
+       layout and two sign-offs.
+     - ``make model``, test=splice and test=latency, if ever taken
+   * - T6
+     - "No RTL change" rested on +41.7 ps, while flow changes alone have
+       moved this design's worst slack over about 20 ps.
+     - minor
+     - The plan states the swing and is judged again on the release layout,
+       built with the fixed flow and timed with the same classes.
+     - slack of both configurations on the release layout
+   * - T7
+     - The scan table fault was called fixed before a layout showed it.
+     - minor
+     - The release layout was built with the fixed reorder, and its chain
+       and shift checks and hold census are in the run record.
+     - ``make checks``, ``make record-hold``
+   * - T8
+     - The view's functional constraints read ``SPEED_GRADE`` from the
+       environment, which a chip session does not set, and they source the
+       sign-off helper.
+     - minor
+     - The views hold one functional SDC per grade, each setting its grade.
+       The helper stays, and the integration notes say so.
+     - views manifest, rebuilt check
+   * - T9
+     - The integration notes still gave 1.125 GHz figures for the clock,
+       the reset bounds, the port band and IR, and no credit round trip in
+       ns.
+     - minor
+     - A section for release 1.3 gives the 1250 figures and the credit
+       round trip at both clocks.
+     - power and ir of the 1250 configuration
+   * - T10
+     - The plan did not say that power, IR and the constraint audit had not
+       run at 1250.
+     - minor
+     - The plan names the checks that ran on the trial.
+     - whole sign-off of the 1250 configuration
+   * - T11
+     - "The same share of the period" gives 361 ps for ``pt_``, not
+       360 ps, because 800/888 is 0.9009.
+     - minor
+     - The rule is the frequency ratio of 0.9, rounded up to the ps, in the
+       specification and the integration notes.
+     - none needed

@@ -126,8 +126,9 @@ and out of the east pins on the same tracks, because its wires run straight
 across the block.
 
 At the 1.25 GHz grade (*Grayling-MGT specification*, section Speed grade
-1250) the core clock's budgets take the same share of the 0.800 ns period as
-they do of 0.888 ns, rounded up to the ps: 320 ps for ``desc_``, 401 ps for
+1250) the core clock's budgets are those of 1.125 GHz scaled by 0.9, the
+ratio of the clock frequencies, and rounded up to the ps, so they keep their
+share of the period to within 0.4 ps: 320 ps for ``desc_``, 401 ps for
 ``rep_`` and 360 ps for ``pt_``, in and out. The ``reg_`` and scan budgets
 stay. The chip must confirm these shares with the descriptor source, the
 egress queue manager and the neighbour on the pass-through bus, because
@@ -137,8 +138,8 @@ their side of each path shrinks by the same ratio.
 Clocks and resets
 -----------------
 
-- ``clk`` is 1.125 GHz and ``mgmt_clk`` 250 MHz. They are asynchronous, and
-  the block needs no phase relation between them.
+- ``clk`` is 1.125 GHz (1.25 GHz at the 1250 grade) and ``mgmt_clk`` 250 MHz.
+  They are asynchronous, and the block needs no phase relation between them.
 - The block's clock insertion delay is in its Liberty view. The chip must
   deliver ``clk`` so that its registers at the ``desc_``, ``rep_`` and ``pt_``
   ports meet the budgets above against that delay. The clock report of the
@@ -377,6 +378,39 @@ line. Software reads version 2 in the ID register (0x474D0230 at 48 walkers)
 and may clear a counter as it reads it (*Grayling-MGT interface*, section
 Commands). The worst hold slack of the block is +6.4 ps at FF in both modes,
 and setup +39.8 ps at SS (whole sign-off run of the 1.2 layout).
+
+
+Release 1.3 and the 1250 grade
+------------------------------
+
+Release 1.3 is one new layout of the 1.2 function, built at 0.800 ns, and
+its views serve both grades. The outline, every pin's place, layer and
+order, the macros' places and the supply straps equal release 1.2's, so the
+block drops into the same chip floorplan (``make check-pins`` compares the
+LEF with ``views/counter_clear``). The timing models, the netlist and the
+parasitics are new, and the chip must take them for either grade.
+
+- At the 1250 grade ``clk`` is 1.25 GHz. ``mgmt_clk`` stays 250 MHz, and
+  scan shift 100 MHz.
+- The bounds on the crossings and on ``rst_n`` and ``mgmt_rst_n`` are one
+  core period, 800 ps at 1.25 GHz and 888 ps at 1.125 GHz, timed on the
+  netlist as above.
+- Port registers must stay within 5% of the period of the mean arrival,
+  40.0 ps at 1.25 GHz (44.4 ps at 1.125 GHz).
+- The views hold the functional constraints once per grade
+  (``grayling_mgt_func_1125.sdc`` and ``grayling_mgt_func_1250.sdc``). Each
+  sets the grade in its first line and otherwise equals the project's one
+  constraint file, which also sources the sign-off helper that counts the port
+  budgets from the mean arrival (``at_mean_arrival``). A chip session without
+  that helper must replace those lines with its own reference.
+- Lane credits. The reset count of 32 covers a credit round trip of up to 28
+  cycles, which is 22.4 ns at 1.25 GHz and 24.9 ns at 1.125 GHz. An egress
+  loop fixed in time takes more cycles at the faster clock (a 24.9 ns loop is
+  31.1 cycles at 1.25 GHz), and then the chip must raise the count with
+  SET_CREDITS (*Grayling-MGT interface*, section Commands).
+- The macros draw more at the faster clock (2.0 mW per entry macro and
+  1.12 mW per head macro at full load, 41.0 mW in all), so the static drop and
+  the power at 1.25 GHz are the 1250 run's figures, given in the README.
 
 
 Known limitations

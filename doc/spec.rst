@@ -1098,8 +1098,8 @@ layout. The function, the ports and the cycle counts are those of release
      - 2.0 mW, 1.12 mW
 
 The 1250 grade's budgets are those of 1.125 GHz scaled by 0.9, the ratio of
-the periods, and rounded up to the ps, so each port keeps its share of the
-period. The macro power grows with the clock rate. Everything else stays:
+the clock frequencies, and rounded up to the ps, so each port keeps its
+share of the period to within 0.4 ps. The macro power grows with the clock rate. Everything else stays:
 48 walkers, a hop of at most 5 cycles and a first copy within 9, the rate of
 min(WALKERS/10, 4) copies a cycle, the 24 macros, the outline (die 304.02 x
 152.01 um), the pins with their positions, layers and order, 16 scan chains
@@ -1123,106 +1123,170 @@ the phase walk between the two clocks.
 Timing plan at 0.800 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Before any RTL change we synthesised and placed the 1.2 RTL at 0.800 ns
+Before any RTL change we synthesised and laid out the 1.2 RTL at 0.800 ns
 with the layout flow unchanged (scan flops, clock gates, 5% OCV and 27 ps of
-uncertainty included), routed it, and timed the routed trial at both grades
-with the sign-off timing (the run record's section Placed trial). The table
-sets each class of ends that limited 1.1 or that the trial shows near the
-bar against its 1.1 slack at 0.888 ns and its trial slack at 0.800 ns, at SS
-in the functional mode.
+uncertainty included), and timed the routed trial with sign-off's slack,
+clocks and electrical checks at both grades (the run record's section Placed
+trial). Power, IR drop, the constraint audit and the other checks did not
+run on the trial. The table lists every class of setup ends under +80 ps at
+SS in the 1250 grade, folded over walkers, banks, lanes and bits. Each class
+reads exactly 88 ps more at 1.125 GHz. Where 1.1's worst-path tables hold
+the same class, its slack at 0.888 ns is given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 10 58
+   :widths: 44 10 10 36
 
-   * - class of ends
-     - 1.1 at 0.888 ns
-     - trial at 0.800 ns
-     - cause and fix
-   * - H4 decide (walker ``seen_port``, ``pending`` and ``entry`` to
-       ``rep_data`` and ``watch_port`` of a lane)
-     - +61.7 ps
+   * - class (start to end)
+     - trial
+     - 1.1
+     - cause
+   * - walker ``seen_port``, ``entry`` to a lane's ``rep_data`` and
+       ``watch_port`` (H4 decide)
      - +41.7 ps
-     - The order check and lane arbitration read 48 walkers' entry
-       registers through a wide select. Synthesis at 0.800 ns maps it with
-       more SLVT and larger cells, and it closes with no RTL change. Held in
-       reserve: planned skew on the lane output registers, which the
-       ``rep_`` outputs can give (+140.5 ps).
-   * - ``desc_valid`` into the intake's stage-0 clock gate enable
-     - not in the tables
+     - +61.7 ps
+     - order check and lane pick over 48 walkers
+   * - ``desc_valid`` to the intake's stage-0 gate enable
      - +47.2 ps
-     - The 320 ps input budget leaves 480 ps for the accept logic and the
-       gate's enable setup. No change. Held in reserve: a registered
-       ``desc_valid`` ahead of the gate, which would take the first copy's
-       spare cycle (8 to 9 cycles).
-   * - walker error counts (``walk_uncorrectable`` into the pool's counter)
-     - not in the tables
+     -
+     - 320 ps input budget, accept logic, gate enable setup
+   * - walker ``walk_uncorrectable`` to the pool's error count
      - +50.9 ps
-     - A 48-input population count into a small adder. No change.
-   * - H0 issue (walker ``request`` to an arbiter's ``macro_row``)
+     -
+     - 48-input population count and adder
+   * - walker ``entry`` to a lane's clock gate enable
+     - +52.8 ps
+     -
+     - the H4 cone into a gate enable
+   * - walker ``request`` to an arbiter's ``macro_row``, ``macro_enable`` and
+       ``macro_tag`` (H0 issue)
+     - +54.2 to +65.6 ps
      - +57.8 ps
-     - +54.2 ps
-     - Round-robin pick of 48 requests and the address mux. No change. Held
-       in reserve: planned skew on the arbiter output registers, taken from
-       H1 transport (+256.0 ps).
-   * - statistics counters with their clear (``increment`` to ``value``)
-     - +60.5 ps
+     - round-robin pick of 48 requests and the address mux
+   * - statistics ``increment`` to ``value``
      - +59.5 ps
-     - A 32-bit increment behind the clear's select. No change.
-   * - splice engine (command registers to ``new_count``)
-     - not in the tables
+     - +63.6 ps
+     - 32-bit increment behind the clear's select
+   * - walker ``entry``, ``seen_port`` to a lane arbiter's ``mask_bits``
+     - +61.7 ps
+     -
+     - lane arbitration
+   * - command registers to the splice engine's ``new_count``
      - +62.0 ps
-     - No change.
-   * - head read (head macro ``rd_out`` to ``head_ret_data``)
-     - +59.3 ps
+     -
+     - command decode into a count
+   * - walker ``finished``, ``link_valid`` to the intake's ``next_index``
+     - +63.5 ps
+     -
+     - free-walker pick over 48 walkers
+   * - walker ``seen_port`` to a lane's ``watch_slot``
+     - +67.0 ps
+     -
+     - H4 decide
+   * - walker ``entry`` to its own ``finished``
+     - +68.4 ps
+     -
+     - retire decision
+   * - splice ``allocation_bank`` to ``free_write_count`` and
+       ``free_write_lost``
+     - +68.6 ps
+     -
+     - free-list accounting
+   * - walker ``walk_limit`` to the pool's limit count
+     - +70.0 ps
+     -
+     - population count and adder
+   * - walker ``entry`` to a lane's ``credits``
+     - +72.9 ps
+     -
+     - credit update on a sent copy
+   * - statistics ``value`` to ``value`` (carry)
+     - +73.2 ps
+     - +60.5 ps
+     - 32-bit carry chain
+   * - head macro ``rd_out`` to ``head_ret_data`` (head read)
      - +74.7 ps
-     - Macro access is most of the path, and the head macros are clocked
-       ahead of their registers by the planned skew. No change. The spare
-       cycle for a head return register is not needed.
-   * - H2 entry read and H3 return
-     - not in the tables
-     - +78.2 and +81.4 ps
-     - No change.
-   * - ``rep_`` outputs at the 401 ps budget
-     - not in the tables
-     - +140.5 ps
-     - The lane output registers drive the ports through buffers alone.
-   * - pass-through at the 360 ps budget
-     - not in the tables
-     - +180.9 ps in, +182.6 ps out
-     - Three register stages with buffers alone between them.
+     -
+     - macro access, with the head macros clocked 60 to 72 ps ahead of
+       their readers at SS
+   * - walker ``link_valid`` to itself
+     - +74.9 ps
+     -
+     - same-group link
+   * - entry macro ``rd_out`` to ``ret_data`` (H2)
+     - +78.2 ps
+     -
+     - macro access
+   * - intake ``stage0_group`` to ``stage1_link_valid``
+     - +79.4 ps
+     -
+     - head booking
 
-The 1.1 figures suggested that these classes would miss 0.800 ns by about
-30 ps, because 1.1 was sized against 0.888 ns. At 0.800 ns synthesis and
-repair size the same logic harder: SLVT cells rise from 12.5% to 20.1% of all
-instances (the limit is 32%), and every class closes with at least 41.7 ps at
-sign-off's SS corner. We therefore change no RTL for setup. The hop stays at
-5 cycles and the first copy at 8. A fix held in reserve is taken only if the
-layout of the release misses, and then with the path that calls for it.
+Outside this table the trial's classes read +80 ps or more: the intake's
+``stage2_link`` into a walker's ``seen_port`` (1.1's +59.3 ps head-read end)
++91.3 ps, H3 return into a walker's ``entry`` +113.5 ps, the ``rep_`` outputs
+at the 401 ps budget +140.5 ps, and the pass-through at the 360 ps budget
++180.9 ps in and +182.6 ps out. Hold at FF is +6.1 ps at both grades, on
+walker registers that the last hold repair leaves at its 6 ps margin.
 
-The trial brought two faults of the layout flow to light, and both are fixed
-at their cause.
+The 1.1 figures suggested that H0, H4 and the statistics counters would miss
+0.800 ns by about 30 ps, because 1.1 was sized against 0.888 ns. At 0.800 ns
+synthesis and repair size the same logic harder: SLVT cells rise from 12.5%
+to 20.1% of all instances (the limit is 32%), and every class closes with at
+least +41.7 ps. A layout moves between builds: flow changes alone have moved
+the worst slack of this design over about 20 ps at 0.888 ns, and the 1.2 ECO
+took 1.1's +57.8 ps to +39.8 ps. With that swing the trial leaves about
+20 ps. We therefore change no RTL for setup, and judge the plan again on the
+release layout, built with the fixed flow below and timed at both grades
+with the same classes (the run record of the grade, section Layout at
+0.800 ns). The hop
+stays at 5 cycles and the first copy at 8.
 
-- At 0.800 ns placement repair put inverter pairs on flop outputs that also
-  feed the next scan input. The scan reorder at the tree stage followed
-  buffers alone, so its chain table stopped short on 11 of the 16 chains, and
-  the scan shift and chain checks failed on the trial. The reorder now
-  follows inverters as well, and rejoins every scan input to its
+If the release layout misses, these are held in reserve, each with its real
+bound and cost.
+
+- H0 issue: the arbiter output registers clocked later, taking time from H1
+  transport (+256.0 ps) and from ``macro_tag`` to ``read_tag``
+  (+357.8 ps).
+- H4 decide and the lane clock gate enable: the lane output registers and
+  their gate clocked later. They drive ``rep_`` ports, so the port register
+  band bounds the gain to about 40 ps, and they also launch ``watch_valid``
+  and ``watch_slot`` back into the walkers (+87.5 and +96.6 ps).
+- Both need a delay step in the tree stage, which now moves clock cells only
+  up the tree, so each would be a flow change with its own layout run.
+- ``desc_valid``: a register ahead of the intake's gate. It takes the first
+  copy's spare cycle (8 to 9) and changes the intake protocol. A descriptor
+  would be accepted one cycle before its walker is reserved, so the
+  ``desc_ready`` count, the cycle model checked in Murphi and the timed
+  collision windows of the splice and latency tests would all be redone.
+
+Three more points decide the layout plan.
+
+- Port registers. Sign-off keeps every port register within 5% of the
+  period of the mean arrival, 40.0 ps at 1.25 GHz. In the trial the worst
+  sat 33.7 ps from it (``u_intake.busy[32]``), because the planned skew let
+  port capture registers 30 ps ahead and the routed tree moves them by up to
+  10 ps. The plan now aims 15 ps ahead with a floor of 25 ps.
+- Scan chains. At 0.800 ns placement repair put inverter pairs on flop
+  outputs that also feed the next scan input. The scan reorder at the tree
+  stage followed buffers alone, so its chain table stopped short on 11 of the
+  16 chains, the scan shift and chain checks failed on the trial, and the
+  unordered tails took 2,367 hold buffers on scan links (1.1: 648). The
+  reorder now follows inverters as well and joins every scan input to its
   predecessor's output.
-- The unordered chain tails carried links between far-apart leaves, and the
-  trial took 4,586 hold buffers, 2,367 of them on scan links (1.1: 2,691 and
-  648).
+- Macro hold. The bank 6 macro write-data ends, which held 1.1 and 1.2 to
+  +6.1 and +6.4 ps, were limited by skew: that macro pair was clocked
+  11.1 ps after its write-data registers at FF, and each bit needed a hold
+  buffer. In the trial every macro pair is clocked ahead of its planned
+  target before any move (bank 6 by 36 ps at SS), and the bank 6 ends hold
+  +15.7 ps at FF with no hold buffer. The clock report of the routed and
+  extracted layout now fails when a macro is clocked after the earliest
+  register that drives its write data at FF, and CI runs it.
 
-Hold at FF is +6.1 ps in the trial at both grades, on walker registers that
-the final hold repair leaves at its 6 ps margin. The bank 6 macro write-data
-ends, which held 1.1 and 1.2 to +6.1 and +6.4 ps, were limited by skew: that
-macro pair was clocked 11.1 ps after its write registers at FF and needed a
-hold buffer on each bit. In the trial every macro pair is clocked ahead of
-its planned target before any move (bank 6 by 36 ps at SS), so the bank 6
-ends hold +15.7 ps at FF with no hold buffer, and 12 hold buffers serve all
-macro inputs (1.1: 282). To keep it so, the clock report of the routed and
-extracted layout now fails when a macro is clocked after the earliest
-register that writes it at FF, and CI runs that report.
+The outline is held too. The netlist at 0.800 ns is 0.4% larger, and sizing
+the core from the utilization gave one row more, which moved every pin. The
+core is now fixed at 547 rows (die 304.02 x 152.01 um, 57.2% starting
+utilization), and the pins equal those of release 1.2.
 
 Verification
 ------------
