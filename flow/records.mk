@@ -11,18 +11,25 @@ HOLD_CENSUS   ?= $(RECORD_DIR)/hold_census.rst
 
 records: record-paths record-hold record-timing record-power
 
+PATHS_NAME  ?= signoff_paths
+PATHS_TITLE ?= Worst paths
 record-paths:
-	$(PYTHON) $(FLOW_DIR)/worst_paths.py --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
-	  --out $(RECORD_DIR)/signoff_paths.rst
+	$(PYTHON) $(FLOW_DIR)/worst_paths.py --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" --title "$(PATHS_TITLE)" \
+	  --out $(RECORD_DIR)/$(PATHS_NAME).rst
 
 record-hold:
 	$(PYTHON) $(FLOW_DIR)/hold_census.py --netlist $(LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/final.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --lockup-cell $(SCAN_LOCKUP_CELL) --tap-cell $(TAP_CELL) \
 	  --fill-cells $(FILL_CELLS) --run "$(RECORD_LAYOUT)" --out $(HOLD_CENSUS)
 
+# RECORD_GRADE=1125 sets the 1.125 GHz run against the flow timed at that grade
+# (make final-timing TIMING_GRADE=1125).
+RECORD_GRADE ?=
 record-timing:
 	$(PYTHON) $(FLOW_DIR)/timing_compare.py --layout $(LAYOUT_DIR) --signoff $(SIGNOFF_OUT) \
-	  --run "$(RECORD_RUN)" --out $(RECORD_DIR)/signoff_timing.rst
+	  --run "$(RECORD_RUN)" --flow-table final_timing$(RECORD_GRADE:%=_%).tsv \
+	  $(if $(RECORD_GRADE),--grade $(RECORD_GRADE) --title "Flow against sign-off at $(RECORD_GRADE)") \
+	  --out $(RECORD_DIR)/signoff_timing$(RECORD_GRADE:%=_%).rst
 
 record-power:
 	$(PYTHON) $(FLOW_DIR)/power_split.py --instances $(SIGNOFF_OUT)/power/instances.tsv --run "$(RECORD_RUN)" \
