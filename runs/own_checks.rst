@@ -325,3 +325,13 @@ of the clock pin of ``g_bank[6].u_entry_bank.u_sram_sub0.u_macro`` it failed
 none), together with the report's clock slew limit. With
 placement wires instead of extraction the head macros' earliest writer reads
 up to 4 ps ahead of the macro, so the check holds only a routed layout.
+
+``make check-pins`` compares the built LEF with release 1.2's
+(``views/counter_clear``): the outline and every pin's direction, layers and
+shapes to the nm. The first layout at 0.800 ns failed it on all 1,628 pins
+(SIZE 304.56 BY 152.28 against 304.02 BY 152.01), because the core had grown
+by one row. With the core held at 547 rows it passed (1,628 of 1,628, layout
+of commit 808b16f). On a copy of the committed LEF with ``rst_n`` moved to
+the south edge it failed and named that pin. ``make check-views-bad`` now
+runs it on its spoiled abstract too, which also renames ``desc_valid``; we
+did not run that target.
