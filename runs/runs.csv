@@ -44,3 +44,7 @@ eco_cc_rtl_frozen,2026-12-22,10822ed,sign-off,,,,,,,,rtl of the ECO netlist agai
 drc_seeds_1_2,2026-12-22,10822ed,sign-off,,,,,0,,,drc with --seed 2 to 5 on the 1.2 GDS: all PASS with 0 markers beyond the stock classes; 270 of 496 windows with the whole run's draw; 259 of the 462 changed windows read; see ECO counter_clear
 drc_seeds_6_12_1_2,2026-12-22,700ef47,sign-off,,,,,0,,,drc with --seed 6 to 12 on the 1.2 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw and seeds 2 to 5 they read 332 of 496 windows and 315 of the 462 changed windows; see ECO counter_clear
 ci_alone_1_2,2026-12-22,700ef47,ci,,,,,,,,.ci/run in a clean clone alone on the machine: 18 passed in 25.5 min; see CI time (Release 1.2)
+trial_1250,2026-12-22,ee8419b,final,0.0417,0.000,0.0061,0,0,,73352,placed trial of the 1.2 RTL at 0.800 ns with the flow unchanged; sign-off slack SS +41.7 ps at 1250 and +100.2 ps at 1.125 GHz; 4586 hold buffers; scan shift and chain checks failed (reorder table short); see Speed grade 1250
+layout_1250_scan,2026-12-22,bbabc54,final,0.0413,0.000,0.0063,0,0,,73352,flow final at 0.800 ns with the reorder following inverters: checks pass; die grew to 304.56 x 152.28 um (one more row) and moved every pin; see Speed grade 1250
+layout_1250_rows,2026-12-22,fe90306,final,0.0413,0.000,0.0062,0,0,,73352,core held at 547 rows: die and 1628 pins equal release 1.2; 2398 hold buffers; worst port register 34.4 ps of the 40.0 ps band; see Speed grade 1250
+layout_1250,2026-12-22,808b16f,sign-off,0.0364,0.000,0.0062,0,0,13871,73328,whole sign-off of both grades on one DEF with --record (commit c95cbf1 and later records): SIGNOFF PASS grayling_mgt_1250 (+36.4 ps SS) and SIGNOFF PASS grayling_mgt (+116.9 ps SS); hold FF +6.2 ps; see Speed grade 1250
