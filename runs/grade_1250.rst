@@ -62,3 +62,122 @@ alone, so it lost the chain there and left the rest of each chain in its
 placement order, with links between far-apart clock leaves. That explains most
 of the 2,367 scan-link hold buffers. The reorder now follows inverters too
 and joins each scan input to its predecessor's output.
+
+Layout at 0.800 ns
+------------------
+
+The layout of the 1.3 release candidate is the 1.2 RTL built by the flow at
+0.800 ns (layout sources of commit 808b16f), with three changes that the trial
+and the review called for: the scan reorder follows inverters (bbabc54), the
+core is held at 547 rows (fe90306), and the port capture registers aim 15 ps
+ahead of the mean with a floor of 25 ps (808b16f). Synthesis, placement and
+routing through the final stage took about 11 minutes (place 26 s, tree
+93 s, global route 57 s, detailed route 27 s, ECO 134 s, final 77 s).
+
+====================================  ===============  ===============  ===============
+figure                                trial            first layout     release layout
+====================================  ===============  ===============  ===============
+commit of the layout sources          ee8419b          bbabc54          808b16f
+die (um)                              304.02 x 152.01  304.56 x 152.28  304.02 x 152.01
+pins equal to release 1.2             yes              0 of 1,628       1,628 of 1,628
+placed worst slack, ideal clocks, SS  +48 ps                            +17 ps
+final stage, func SS setup            +35.8 ps         +41.3 ps         +36.3 ps
+final stage, func FF hold             +6.1 ps          +6.3 ps          +6.1 ps
+hold buffers                          4,586            2,863            2,428
+of them on scan links                 2,367            720              696
+of them on macro inputs               12               18               177
+scan shift and chain checks           fail             pass             pass
+====================================  ===============  ===============  ===============
+
+A layout between the first and the release layout (fe90306, core held, port
+floor still 30 ps) read +41.3 ps and +6.2 ps with 2,398 hold buffers, and its
+clock report failed the first form of the macro check on head macros 6 and 7
+(an address register behind 109 ps of logic, +27 ps of hold). The release
+layout's 177 macro-input hold buffers sit on macro input paths that the
+census does not split further. Every macro is clocked ahead of the registers
+that drive its write data at FF (``make check-clocks-final`` passed). The
+bank 6 pair's clock arrives at 126.7 and 127.6 ps at FF, and the earliest of
+all its writers at 176 ps. Its write-data ends hold +29.3 ps or more at FF,
+and the worst write-data end of any bank +10.6 ps
+(sign-off's endpoint table).
+
+The port floor did not move the worst port register. ``u_pass_through.
+west_stage[116]`` sits 34.3 ps ahead of the mean at SS against the 40.0 ps
+band, because the tree builder put its leaf early, before any planned move.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit c95cbf1 ran both
+configurations side by side at ``-j 6`` each on the same DEF (SHA-256
+``de4e97b53033``), then the routed-design gate, the clock reports, the pin
+check and the own checks, which all passed. Both runs took about 44 minutes.
+
+::
+
+    SIGNOFF PASS grayling_mgt_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS grayling_mgt: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Record is not applicable in a ``--record`` run, which writes runs/signoff.csv
+instead of comparing with it.
+
+============================  ======================  ======================
+figure                        1250 grade (0.800 ns)   1.125 GHz (0.888 ns)
+============================  ======================  ======================
+setup, func SS                +36.4 ps                +116.9 ps
+setup, func TT                +167.8 ps               +220.8 ps
+setup, func FF                +223.7 ps               +276.7 ps
+hold, func SS / TT / FF       +13.5 / +9.8 / +6.2 ps  the same
+setup, shift SS               +4,807.5 ps             the same
+hold, shift SS / TT / FF      +10.7 / +9.8 / +6.2 ps  the same
+port registers from the mean  34.3 ps (band 40.0 ps)  34.3 ps (band 44.4 ps)
+static IR, VDD / VSS          1.90% / 2.07%           1.71% / 1.86%
+power at the workload         148.80 mW               134.29 mW
+of it in the macros           124.77 mW               112.62 mW
+============================  ======================  ======================
+
+Both runs count 73,237 logic cells (73,328 synthesised, against the ceiling
+of 146,000), 91,079 placed cells and 13,871.1 um2 of cell area, 64.2%
+utilization of the core after routing. The SLVT share is 18.87% of all
+instances (22.17% without taps, fill and decaps). 76.5% of the registers are
+behind a clock gate, and every ungated one is listed. The scan chains are 16
+of 1,070 to 1,071 flops, the pass-through 3 stages on all 576 bits. Mutants
+reach 90.0% of 30 and 80.0% of 20, line and branch coverage 99.41% and
+99.19%, in both runs on the same RTL. The hop is 5 cycles and the first copy
+8, with the rate 4 copies a cycle.
+
+At 0.800 ns the bench's 4.0 ns management clock is five core periods, so the
+1250 runs see one phase between the clocks. The 1.125 GHz runs of the same
+RTL and netlist keep the phase walk.
+
+The class table of the plan on this layout (1250, SS, every class under
++60 ps): walker ``walk_limit`` into the pool's limit count +36.4 ps (trial
++70.0 ps), walker ``entry`` and ``pending`` into a lane's ``rep_data`` +40.1
+and +42.9 ps (H4, trial +41.7 ps), entry macro reads +41.4 ps (H2, trial
++78.2 ps), walker error count +44.3 ps, H0 issue +50.3 ps, splice free-list
+count +53.7 ps, head read +54.4 ps and the arbiters' round-robin mask into
+``macro_row`` +56.8 ps. Classes moved by up to 37 ps between the trial and
+this layout, more than the 20 ps we had allowed, and every one closed.
+
+.. include:: signoff_paths_1250.rst
+
+.. include:: signoff_paths.rst
+
+.. include:: signoff_timing.rst
+
+.. include:: signoff_timing_1125.rst
+
+.. include:: hold_census.rst
+
+.. include:: power_split.rst
+
+Not run
+~~~~~~~
+
+* The release run from a clean checkout with ``--release`` (both
+  configurations) has not run on this layout yet.
+* The sampled DRC read the default draw in each run (the same windows in
+  both). Further draws are in progress.
+* We did not run ``make check-views-bad`` or ``make views-check`` on these
+  views. The sign-off's rebuilt check found the committed views equal to the
+  ones built from this layout.

@@ -191,4 +191,4 @@ The layout tool's flow time fell from 27 to 19 minutes, most of it in the
 tree stage (hold repair there took 2 to 4 minutes) and the ECO stage, which
 now runs one round of 11 cells instead of three rounds.
 
-.. include:: hold_census.rst
+.. include:: hold_census_6bb2b8f.rst

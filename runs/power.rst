@@ -53,4 +53,4 @@ Not covered: glitch power (the activity comes from a run without cell
 delays), the macros' real power (their views are typical only and their
 full-load figures are taken as given), and any corner but typical.
 
-.. include:: power_split.rst
+.. include:: power_split_1_1.rst

@@ -429,8 +429,8 @@ counts the reads and lists the windows that no run read (``make record-drc``).
 
 .. include:: drc_windows.rst
 
-.. include:: signoff_paths.rst
-.. include:: signoff_timing.rst
+.. include:: signoff_paths_1_1.rst
+.. include:: signoff_timing_1_1.rst
 
 Release 1.2
 -----------

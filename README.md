@@ -5,35 +5,88 @@ traffic manager, one per ingress pipe. A packet descriptor names one of 2,048
 groups. The block walks that group's chain of SEC-DED protected entries and
 sends one 72-bit replication per entry to the egress queue manager on four
 credit-controlled lanes, while table commands from a 250 MHz register port
-insert and delete entries under traffic. It is built flat in ASAP7 at
-1.125 GHz with 48 walkers, 16 entry macros (8 logical banks, each two 256x64
+insert and delete entries under traffic. It is built flat in ASAP7, at
+1.125 GHz and in a 1.25 GHz speed grade from one layout, with 48 walkers, 16 entry macros (8 logical banks, each two 256x64
 sub-banks) and 8 head macros, and it carries a neighbour's 576-bit bus through
 three flop stages.
 
 ![Routed layout, cells by unit](doc/layout_routed.png)
 
-The picture is the routed layout of release 1.2 (the counter_clear ECO on the
-1.1 layout, views of commit `aa82284`, `make picture-units` on the ECO's
-layout), with the standard cells coloured by unit: the pass-through band and
-the intake, splice engine and register port in the north, the two wings of
-bank pairs with their channels and the head row below it, and the walkers,
-bank arbiters and lanes in the south and centre. The counters, and the cells
-that the ECO copied into them, are grey with the clock, hold and repair
-buffers.
+The picture is the routed layout at 0.800 ns that serves both speed grades
+(layout sources of commit `808b16f`, `make picture-units`), with the standard
+cells coloured by unit: the pass-through band and the intake, splice engine
+and register port in the north, the bank pairs with their channels and the
+head row across the middle, and the walkers, bank arbiters and lanes in the
+south and centre. The head table, counters, resets and the clock, hold and
+repair buffers are grey.
 
 ## Status
 
-The trunk holds the 1.2 function in rtl/ and is being built for a second
-speed grade, release 1.3 (doc/spec.rst, section Speed grade 1250): one layout
-at 0.800 ns, signed off at 1.25 GHz and at 1.125 GHz with the same outline and
-pins. The functional constraints serve both grades (`SPEED_GRADE`, 1125 or
-1250). Until that layout is signed off, the latest signed-off release is 1.2,
-and the figures in this section are its own.
+Release 1.3 is built and has passed sign-off at both grades in the working
+tree. Its release run from a clean checkout, with `--release`, has not run
+yet, so the latest released design is still 1.2 (section Release 1.2). The
+1.3 layout is the 1.2 function (rtl/ unchanged since the merge at `e2e7d7b`)
+built at 0.800 ns, and one DEF, LEF and set of models serve both grades with
+the outline and pins of 1.2 (doc/spec.rst, section Speed grade 1250).
 
-The trunk's flow still builds at 0.888 ns. At the merge of the 1.2 function
-(commit `e2e7d7b`), `.ci/run` in a clean clone, alone on the machine, passed
-in 33.3 minutes (15 steps), with the layout's final timing sessions at func
-SS setup +35.3 ps and FF hold +6.2 ps.
+`make signoff SIGNOFF_FLAGS=--record` at commit `c95cbf1` ran both
+configurations side by side on the layout of commit `808b16f` (DEF SHA-256
+`de4e97b5`):
+
+    SIGNOFF PASS grayling_mgt_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS grayling_mgt: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The routed-design gate, both clock reports, the pin check against 1.2 and
+the own checks passed after them. Figures are from those two runs
+(runs/grade_1250.rst and runs/signoff.csv) unless the last column says
+otherwise.
+
+| target (the specification's) | limit | 1250 grade, 0.800 ns | 1.125 GHz, 0.888 ns | run |
+|---|---|---|---|---|
+| hop latency, uncontended | at most 5 cycles | 5 cycles, 4.0 ns | 5 cycles, 4.44 ns | bench `test=latency` |
+| first-copy latency | at most 9 cycles | 8 cycles, 6.4 ns | 8 cycles, 7.1 ns | bench `test=latency` |
+| sustained rate | at least 0.95 of min(walkers/10, 4) | 4.000 copies a cycle, 5.0 x 10^9 replications/s | 4.000, 4.5 x 10^9 replications/s | bench `test=workload` |
+| setup, func SS / TT / FF | at least 0 | +36.4 / +167.8 / +223.7 ps | +116.9 / +220.8 / +276.7 ps | slack |
+| setup, shift SS | at least 0 | +4,807.5 ps | the same | slack |
+| hold, both modes, SS / TT / FF | at least 0, +5 ps kept for the chip | func +13.5 / +9.8 / +6.2 ps, shift +10.7 / +9.8 / +6.2 ps | the same | slack |
+| port registers from the mean arrival | 5% of the period | 34.3 ps (band 40.0 ps) | 34.3 ps (band 44.4 ps) | clocks |
+| static IR drop, VDD / VSS | at most 3% | 1.90% / 2.07% (macros at 2.0 and 1.12 mW) | 1.71% / 1.86% (1.8 and 1.0 mW) | ir |
+| power at the workload | | 148.80 mW (124.77 mW in the macros, an estimate) | 134.29 mW (112.62 mW) | power |
+| synthesized cells | ceiling 146,000 | 73,328 (73,237 logic cells counted) | the same | size |
+| cell area, utilization after routing | | 13,871.1 um2, 64.2% of the core | the same | placement |
+| outline, pins | die 304.02 x 152.01 um, pins of 1.2 | equal: 1,628 of 1,628 pins, 57.2% starting utilization | the same | goals, `make check-pins` |
+| hold buffers | against 1.1's 2,691 | 2,428 (696 on scan links, 177 on macro inputs) | the same | `make record-hold` |
+| SLVT share of instances | at most 32% | 18.87% of all, 22.17% of logic cells | the same | `make checks` |
+| scan chains, pass-through | 16 within 5%; 3 stages on 576 bits | 16 of 1,070 to 1,071 flops; 3 on all 576 | the same | `make checks` |
+| clock gating | every ungated register listed | 76.5% behind a gate, 4,017 listed | the same | `make checks` |
+| mutants caught | 85% of 30, 70% of 20 | 90.0%, 80.0% | 90.0%, 80.0% | mutants |
+| line and branch coverage | at least 90% | 99.41%, 99.19% | the same | coverage |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond the stock classes in the default draw, LVS clean | the same | routing, drc, lvs |
+
+RTL: no change. The timing plan (doc/spec.rst, section Timing plan at
+0.800 ns) found every class of ends closing at 0.800 ns in a placed trial,
+and the layout confirmed it, so the hop stays at 5 cycles and the first copy
+at 8. The flow changed in three places: the scan reorder follows inverters,
+the core is held at 547 rows, and port capture registers aim 15 ps ahead of
+the mean at most 25 ps (runs/grade_1250.rst). At 0.800 ns the bench's
+management clock is five core periods, so the 1250 runs see one phase
+between the clocks, and the 1.125 GHz runs keep the phase walk.
+
+Open for 1.3:
+
+- The release run from a clean checkout inside the workspace (so that lock
+  is judged), `make signoff SIGNOFF_FLAGS=--release`, for both
+  configurations.
+- Further drc draws on the 1.3 GDS, up to twelve, and the list of windows
+  never read. Each run so far read the default draw.
+- `.ci/run` with the flow at 0.800 ns: see section Building and testing for
+  its latest time.
+- The worst port register sits 34.3 ps from the mean against the 40.0 ps band
+  at 1.25 GHz. The planned floor does not reach it, because the tree builder
+  puts its leaf early.
+- Hold at FF keeps 1.2 ps beyond the +5 ps for the chip.
+
+### The latest release, 1.2
 
 Release 1.2 added a clear flag to READ_COUNTER and set the ID version to 2.
 It was a functional ECO on the signed-off layout of release 1.1, with the RTL
@@ -126,6 +179,7 @@ commit with the command below.
 
 | release | commit | command | configuration |
 |---|---|---|---|
+| 1.3 | not released yet | `make signoff SIGNOFF_FLAGS=--release` at the trunk | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout |
 | 1.2 | `10822ed` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_counter_clear.toml (the 1.1 layout, then the ECO on it) |
 | 1.1 | `e1ca787` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
 | 1.0 | `55c3dc1` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
@@ -263,11 +317,11 @@ run `make signoff SIGNOFF_FLAGS=--release`; its README gives its figures.
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, ECO and GDS scripts with their settings, the view, table, picture and record generators |
 | checks/ | the project's own checks: scan shift, four-state reset, pass-through, chains, SLVT share, utilization, clock gating, the hand-off views |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
-| signoff/ | the sign-off configuration, the specification's limits of both speed grades and the pending list |
+| signoff/ | the sign-off configurations of both speed grades (grayling_mgt.toml, grayling_mgt_1250.toml) with the layout's files in grayling_mgt_layout.toml, the specification's limits of both grades and the pending list |
 | eco/ | the make rules of a functional ECO's stages; an ECO keeps its patches, points, start hash and configuration in eco/NAME (release 1.2's stand at commit `10822ed`) |
 | doc/ | specification, interface, design review and integration notes, and the macro map and pin table generated from the layout |
 | runs/ | the run table (runs/runs.csv), a record of each run that decided something, and the pictures of the runs |
-| views/ | the committed hand-off LEF and Liberty models of release 1.1, and the manifest of the other views; views/counter_clear holds those of release 1.2, the pin reference of later layouts |
+| views/ | the committed hand-off LEF and Liberty models of the 0.800 ns layout (release 1.3), and the manifest of the other views, with the functional SDC of each grade; views/counter_clear holds those of release 1.2, the pin reference of later layouts |
 
 ## Building and testing
 
@@ -280,12 +334,13 @@ The test command is `make ci` (what `.ci/run` calls).
 
 | command | result |
 |---|---|
-| `make ci` | as one parallel make of six jobs: model tests, case check, sign-off of lock, design and bench, and mutants, beside the flow through detailed routing, the ECO stage and the final stage; the floorplan check, early sign-off and equivalence on the placed design, the clock report on the tree, and the six final timing sessions, the routed-design gate, the goals, equivalence of the final netlist and the own checks on the final layout |
+| `make ci` | as one parallel make of six jobs: model tests, case check, the grade check, sign-off of lock, design and bench (and design of the 1250 configuration), and mutants, beside the flow through detailed routing, the ECO stage and the final stage; the floorplan check, early sign-off and equivalence on the placed design, the clock report on the tree, and the six final timing sessions, the routed-design gate, the clock report of the final layout, the goals, equivalence of the final netlist and the own checks on the final layout |
 | `make bench` | every testbench run in Verilator |
-| `make synth`, `make place`, `make eco`, `make gds` | synthesis, layout through placement, through the ECO stage on the routed layout, through GDS; `SPEED_GRADE=1250` builds against the 1.25 GHz constraints |
+| `make synth`, `make place`, `make eco`, `make gds` | synthesis, layout through placement, through the ECO stage on the routed layout, through GDS, against the 1250 grade's constraints (`SPEED_GRADE=1125`, best with `SYNTH_DIR`, `NETLIST` and `LAYOUT_DIR` of its own, builds against 1.125 GHz) |
 | `make goals` | the outline and bench goals of the locked limits on the final layout |
 | `make performance`, `make performance-record` | the bench's workload and latency runs at 16 to 48 walkers, and their table in runs/performance.rst |
-| `make checks`, `make check-clocks` | the own checks and the clock report on the newest layout; `make check-clocks CLOCK_REPORT_DB=build/layout/final.odb CLOCK_REPORT_SPEF=build/layout/final.spef` reads the final layout as extracted |
+| `make checks`, `make check-clocks`, `make check-clocks-final` | the own checks and the clock report on the newest layout; the clock report of the final layout as extracted, which also holds every macro ahead of its write-data registers at FF |
+| `make check-grades`, `make check-pins` | the 1250 design description against design.json (core clock only); the built LEF's outline and pins against release 1.2's |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make doc-tables`, `make update-doc-tables` | the macro map and the pin table of the integration notes from the final DEF, into build/doc and then into doc/ |
 | `make views` | the hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC and their manifest |
@@ -293,10 +348,10 @@ The test command is `make ci` (what `.ci/run` calls).
 | `make check-abstract`, `make check-model-timing` | the abstract against the DEF; port slack through the models against the netlist at SS and FF |
 | `make check-views-bad` | each view check on spoiled inputs, which must fail |
 | `make pictures`, `make pictures-keep PICTURE_RUN=X` | pictures of the routed cells by unit, the global route congestion and the static drop of each rail, in build/pictures, and their copies in runs/pictures |
-| `make final-timing` | the final layout timed one mode and corner a session as sign-off times it, into build/layout/reports/final_timing.tsv |
-| `make records` | the worst paths, the flow against sign-off, the hold buffer census and the power by group of the newest layout and sign-off run, for runs/; `make record-drc` places the drc windows of several runs on the die's grid and lists those that no run read |
+| `make final-timing` | the final layout timed one mode and corner a session as sign-off times it, into build/layout/reports/final_timing.tsv; `TIMING_GRADE=1125` with the 1.125 GHz constraints |
+| `make records` | the worst paths, the flow against sign-off, the hold buffer census and the power by group of the newest layout and sign-off run, for runs/ (`SIGNOFF_OUT`, `PATHS_NAME` and `RECORD_GRADE` for the other grade); `make record-drc` places the drc windows of several runs on the die's grid and lists those that no run read |
 | `make drc-seeds` | further draws of the sampled DRC on the final GDS, one sign-off run a seed (`DRC_SEEDS`) |
-| `make signoff` | the layout to GDS and its views, the whole sign-off run of signoff/grayling_mgt.toml (`SIGNOFF_FLAGS=--release` for the release bars), then the routed-design gate, clock report and own checks |
+| `make signoff` | the layout to GDS and its views, the whole sign-off runs of signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml side by side (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_FLAGS_1250` apart for the 1250 run), then the routed-design gate, clock reports, pin check and own checks |
 | `make eco-sources ECO=NAME`, `make eco-synth`, `make eco-cone` | the sources with the ECO's patches (eco/NAME) applied in build/eco/NAME/src; their synthesis; the changed points and the cone to copy |
 | `make eco-patch`, `make eco-timing`, `make eco-final`, `make eco-gds` | the ECO on the final database: cone copy, sweep, placement and incremental route; then the timing ECO stage, final stage and GDS on it |
 | `make eco-patch-check`, `make eco-equiv`, `make eco-route-check` | the patch stage's router markers and open nets; equivalence of the ECO netlist with the patched RTL; the routed-design gate of the ECO's final stage |
