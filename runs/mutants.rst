@@ -77,3 +77,14 @@ The whole sign-off run of the ECO (commit 77811f4) caught 27 of 30 and 16 of
 20. Its survivors are counter 5's enable above and the six of release 1.1
 (the return register's gate enable, the walker's read-in-flight flag four
 times, and deferred-free slot 1's pointer load).
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 is that of 1.2, so the draw is the same. The whole
+sign-off runs of both grades (commit c95cbf1, layout of 808b16f) each caught
+27 of 30 and 16 of 20, with the seven survivors of the ECO run above:
+counter 5's gate enable, the return register's gate enable, the walker's
+read-in-flight flag four times and deferred-free slot 1's pointer load. The
+1250 runs clock the bench at 0.800 ns and the 1.125 GHz runs at 0.888 ns, and
+both read the same verdicts.
