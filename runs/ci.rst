@@ -121,3 +121,35 @@ Times are from the start of the test command, read from the files that each
 step wrote. The ECO's steps end inside the 1.1 timing sessions, so the 1.1
 layout still sets the time. Its final stage ended at 16:29, against 18:45 in
 the 1.1 run at ba0bac7; we have not traced that difference.
+
+Release 1.3 (flow at 0.800 ns)
+------------------------------
+
+``.ci/run`` in a clean clone at commit f54d65b with an empty home, with the
+flow at 0.800 ns by default and four single-core drc draws running beside
+it::
+
+    ci: 17 passed, 0 failed
+
+The run took 12 minutes (14:16:55 to 14:29:43), inside the 35 that release
+1.3 allows. The clone's layout wrote the same ``final.def`` as the working
+build of the same sources (SHA-256 ``de4e97b5``), on which both whole
+sign-off runs had passed.
+
+=============================================  ========
+step (clean clone, f54d65b)                    ended at
+=============================================  ========
+placement                                      0:47
+clock tree                                     3:15
+detailed routing                               5:05
+final stage                                    7:54
+mutants                                        9:24
+clock report of the final layout               9:33
+own checks                                     10:02
+six final timing sessions                      12:48
+=============================================  ========
+
+Times are from the start of the test command, read from the files that each
+step wrote. The steps are those of release 1.2 without the ECO's, with the
+grade check, the 1250 configuration's design check and the final layout's
+clock report added.
