@@ -409,8 +409,14 @@ parasitics are new, and the chip must take them for either grade.
   31.1 cycles at 1.25 GHz), and then the chip must raise the count with
   SET_CREDITS (*Grayling-MGT interface*, section Commands).
 - The macros draw more at the faster clock (2.0 mW per entry macro and
-  1.12 mW per head macro at full load, 41.0 mW in all), so the static drop and
-  the power at 1.25 GHz are the 1250 run's figures, given in the README.
+  1.12 mW per head macro at full load, 41.0 mW in all). At the workload the
+  block then takes 148.8 mW, and the static drop is 1.90% (13.3 mV) on VDD
+  and 2.07% (14.5 mV) on VSS, which leaves the chip 0.93 points of the 3%
+  (whole sign-off run of the 1250 configuration at commit c95cbf1). At
+  1.125 GHz the same layout takes 134.3 mW and drops 1.71% and 1.86%.
+- The worst hold slack of the block is +6.2 ps at FF in both modes and both
+  grades, and the worst setup slack +36.4 ps at SS at 1.25 GHz and +116.9 ps
+  at 1.125 GHz.
 
 
 Known limitations
