@@ -171,13 +171,28 @@ this layout, more than the 20 ps we had allowed, and every one closed.
 
 .. include:: power_split.rst
 
+DRC sample
+~~~~~~~~~~
+
+The drc check reads 100 of the die's 496 windows a run, drawn by a seed. Both
+whole runs read the default draw of the same GDS (SHA-256 ``9a415584``), and
+six runs of the drc check alone (``signoff run signoff/grayling_mgt.toml -j 1
+--only drc --seed N``, each with its own ``--out``) read seeds 2 to 7, two to
+four at a time beside other work, in 48 to 51 minutes each. All seven draws
+passed with 0 markers beyond the stock classes (119,793 to 121,872 stock
+markers a draw). Together they read 299 of the 496 windows, and 197 were
+never read: 127 of the 150 windows that lie more than half over the macros,
+which hold only wires, straps and pins in the GDS, and 70 of the other 346.
+The table below lists every unread window.
+
+.. include:: drc_windows.rst
+
 Not run
 ~~~~~~~
 
 * The release run from a clean checkout with ``--release`` (both
   configurations) has not run on this layout yet.
-* The sampled DRC read the default draw in each run (the same windows in
-  both). Further draws are in progress.
+* Five more drc draws, up to the twelve that the plan allows, have not run.
 * We did not run ``make check-views-bad`` or ``make views-check`` on these
   views. The sign-off's rebuilt check found the committed views equal to the
   ones built from this layout.

@@ -427,7 +427,7 @@ other 346 windows. Of the 120 windows never read, 97 lie over the macros and
 drew the same windows on the 1.0 GDS. ``flow/drc_windows.py`` places each window on the check's grid,
 counts the reads and lists the windows that no run read (``make record-drc``).
 
-.. include:: drc_windows.rst
+.. include:: drc_windows_1_1.rst
 
 .. include:: signoff_paths_1_1.rst
 .. include:: signoff_timing_1_1.rst
