@@ -187,11 +187,36 @@ The table below lists every unread window.
 
 .. include:: drc_windows.rst
 
+Release run
+~~~~~~~~~~~
+
+We cloned commit 3aa73ff into a folder inside the project's workspace, so
+that the lock check finds the locked copy, and ran ``make signoff
+SIGNOFF_FLAGS=--release`` there. The clone built the layout from its
+sources (DEF SHA-256 ``de4e97b5``, as in the working build) and the views.
+
+The first attempt started while four drc draws ran beside it. Six minutes
+into the two runs the machine ran out of memory and stopped the 1.125 GHz
+run (its main process held 8.5 GB), and we stopped the 1250 run and the
+make. The second attempt, in the same clone with two draws beside it, lost
+the 1.125 GHz run the same way (10.9 GB), and its 1250 run passed::
+
+    SIGNOFF PASS grayling_mgt_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The third attempt had the machine to itself. It took 39 minutes and exited
+0::
+
+    SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS grayling_mgt_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Lock passed (3 of 3) in both runs, rebuilt (5 of 5) and record (26 of 26),
+and the setup, hold, power and IR figures equal those of the runs with
+``--record``. The routed-design gate, both clock reports, the pin check and
+the own checks passed after them.
+
 Not run
 ~~~~~~~
 
-* The release run from a clean checkout with ``--release`` (both
-  configurations) has not run on this layout yet.
 * Five more drc draws, up to the twelve that the plan allows, have not run.
 * We did not run ``make check-views-bad`` or ``make views-check`` on these
   views. The sign-off's rebuilt check found the committed views equal to the

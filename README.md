@@ -22,23 +22,32 @@ repair buffers are grey.
 
 ## Status
 
-Release 1.3 is built and has passed sign-off at both grades in the working
-tree. Its release run from a clean checkout, with `--release`, has not run
-yet, so the latest released design is still 1.2 (section Release 1.2). The
-1.3 layout is the 1.2 function (rtl/ unchanged since the merge at `e2e7d7b`)
+The design is **signed off** at release 1.3, at both speed grades. The 1.3
+layout is the 1.2 function (rtl/ unchanged since the merge at `e2e7d7b`)
 built at 0.800 ns, and one DEF, LEF and set of models serve both grades with
 the outline and pins of 1.2 (doc/spec.rst, section Speed grade 1250).
 
-`make signoff SIGNOFF_FLAGS=--record` at commit `c95cbf1` ran both
-configurations side by side on the layout of commit `808b16f` (DEF SHA-256
-`de4e97b5`):
+- `make signoff SIGNOFF_FLAGS=--release` in a clean clone at commit `3aa73ff`,
+  placed inside the project's workspace so that the lock check compares the
+  locked copy, built the layout (DEF SHA-256 `de4e97b5`, the same as the
+  working build's) and its views, ran both configurations side by side and
+  gave:
 
-    SIGNOFF PASS grayling_mgt_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS grayling_mgt: 29 passed; not applicable: frozen, antenna, levels, faults, record
+      SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
+      SIGNOFF PASS grayling_mgt_1250: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The routed-design gate, both clock reports, the pin check against 1.2 and
-the own checks passed after them. Figures are from those two runs
-(runs/grade_1250.rst and runs/signoff.csv) unless the last column says
+  Lock passed (3 of 3), the rebuilt check found the five views equal to the
+  committed ones, and the record check all 26 figures of each run in
+  agreement with runs/signoff.csv. The routed-design gate, both clock reports,
+  the pin check against 1.2 and the own checks passed after them (exit 0).
+  The make took 39 minutes. Two earlier attempts in the same clone, with drc
+  draws running beside them, each lost the 1.125 GHz run to the machine's
+  memory limit (runs/grade_1250.rst, section Release run).
+- `.ci/run` in a clean clone at commit `f54d65b`, with the flow at 0.800 ns,
+  passed its 17 steps in 12 minutes (runs/ci.rst).
+
+Figures are from the whole runs with `--record` at commit `c95cbf1` on the
+same layout, which the release run matched, unless the last column says
 otherwise.
 
 | target (the specification's) | limit | 1250 grade, 0.800 ns | 1.125 GHz, 0.888 ns | run |
@@ -63,30 +72,59 @@ otherwise.
 | line and branch coverage | at least 90% | 99.41%, 99.19% | the same | coverage |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond the stock classes in the default draw, LVS clean | the same | routing, drc, lvs |
 
+Release 1.3 beside the earlier releases (each column from its own release
+or whole sign-off run):
+
+| figure | 1.3 at 1.25 GHz | 1.3 at 1.125 GHz | 1.2 (layout of aa82284) | 1.1 (layout of 79901a3) | 1.0 (layout of 990292d) |
+|---|---|---|---|---|---|
+| core period | 0.800 ns | 0.888 ns | 0.888 ns | 0.888 ns | 0.888 ns |
+| hop, first copy | 4.0 ns, 6.4 ns | 4.44 ns, 7.1 ns | 4.44 ns, 7.1 ns | 4.44 ns, 7.1 ns | 4.44 ns, 7.1 ns |
+| replications per second | 5.0 x 10^9 | 4.5 x 10^9 | 4.5 x 10^9 | 4.5 x 10^9 | 4.5 x 10^9 |
+| setup, func SS | +36.4 ps | +116.9 ps | +39.8 ps | +57.8 ps | +38.4 ps |
+| hold, FF / SS | +6.2 / +13.5 ps | +6.2 / +13.5 ps | +6.4 / +15.7 ps | +6.1 / +14.3 ps | +6.1 / +26.6 ps |
+| hold buffers | 2,428 | 2,428 | 2,691 (the 1.1 layout) | 2,691 | 7,613 |
+| cell area | 13,871.1 um2 | 13,871.1 um2 | 13,867.1 um2 | 13,820.1 um2 | 14,041.9 um2 |
+| SLVT share of all instances | 18.87% | 18.87% | 12.49% | 12.39% | |
+| power at the workload | 148.80 mW | 134.29 mW | 134.29 mW | 134.27 mW | 134.886 mW |
+| IR drop VDD / VSS | 1.90% / 2.07% | 1.71% / 1.86% | 1.78% / 1.88% | 1.78% / 1.88% | 1.80% / 1.89% |
+| mutants, all / control | 90.0% / 80.0% | 90.0% / 80.0% | 90.0% / 80.0% | 93.3% / 80.0% | |
+| DRC windows read | 299 of 496 (7 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) | 218 of 496 |
+| CI time | 12 min | | 25.5 min | 27.3 min | 61 min |
+
 RTL: no change. The timing plan (doc/spec.rst, section Timing plan at
 0.800 ns) found every class of ends closing at 0.800 ns in a placed trial,
 and the layout confirmed it, so the hop stays at 5 cycles and the first copy
 at 8. The flow changed in three places: the scan reorder follows inverters,
 the core is held at 547 rows, and port capture registers aim 15 ps ahead of
-the mean at most 25 ps (runs/grade_1250.rst). At 0.800 ns the bench's
+the mean and at most 25 ps ahead (runs/grade_1250.rst). At 0.800 ns the bench's
 management clock is five core periods, so the 1250 runs see one phase
 between the clocks, and the 1.125 GHz runs keep the phase walk.
 
+Closed for 1.3 at both grades: function, latency and rate, setup and hold
+in both modes at every corner with 6 ps of hold kept for the chip, the
+port register band, electrical, clocks, routing, LVS, static IR drop at the
+grade's macro power, power, the outline and pins of 1.2, scan chains, the
+pass-through, the SLVT share, clock gating, equivalence, coverage, mutants,
+the views and CI time.
+
 Open for 1.3:
 
-- The release run from a clean checkout inside the workspace (so that lock
-  is judged), `make signoff SIGNOFF_FLAGS=--release`, for both
-  configurations.
-- Further drc draws on the 1.3 GDS, up to twelve, and the list of windows
-  never read. Each run so far read the default draw.
-- `.ci/run` with the flow at 0.800 ns: see section Building and testing for
-  its latest time.
-- The worst port register sits 34.3 ps from the mean against the 40.0 ps band
-  at 1.25 GHz. The planned floor does not reach it, because the tree builder
-  puts its leaf early.
+- The sampled DRC on the 1.3 GDS has read 299 of the 496 windows in seven
+  draws (the whole run's and seeds 2 to 7), all with 0 markers beyond the
+  stock classes. The 197 windows never read, 127 of them more than half over
+  the macros, are listed in runs/drc_windows.rst. Draws 8 to 12 are the
+  rest that the plan allows.
+- The worst port register sits 34.3 ps from the mean against the 40.0 ps
+  band at 1.25 GHz. The planned floor does not reach it, because the tree
+  builder puts its leaf early.
 - Hold at FF keeps 1.2 ps beyond the +5 ps for the chip.
+- The two whole runs side by side need most of the machine's 48 GB. Beside
+  other jobs the 1.125 GHz run was stopped twice by the memory limit, so
+  `make signoff` wants the machine to itself.
+- The models, the `pt_in` delay cells and the errors run at 16 walkers stand
+  as in 1.1 (section Release 1.1).
 
-### The latest release, 1.2
+### Previous release, 1.2
 
 Release 1.2 added a clear flag to READ_COUNTER and set the ID version to 2.
 It was a functional ECO on the signed-off layout of release 1.1, with the RTL
@@ -95,7 +133,7 @@ and test changes as patches applied to a copy of the frozen sources
 tests/cases and design.json, and the patch set and the ECO's configuration
 have left the build.
 
-The design is **signed off** at release 1.2.
+Release 1.2 was **signed off** as follows.
 
 - `make signoff SIGNOFF_FLAGS=--release` in a clean clone at commit `10822ed`
   built the 1.1 layout (DEF SHA-256 `b16edf94`, checked against
@@ -179,7 +217,7 @@ commit with the command below.
 
 | release | commit | command | configuration |
 |---|---|---|---|
-| 1.3 | not released yet | `make signoff SIGNOFF_FLAGS=--release` at the trunk | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout |
+| 1.3 | `3aa73ff` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
 | 1.2 | `10822ed` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_counter_clear.toml (the 1.1 layout, then the ECO on it) |
 | 1.1 | `e1ca787` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
 | 1.0 | `55c3dc1` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
