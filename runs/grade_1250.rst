@@ -101,6 +101,11 @@ all its writers at 176 ps. Its write-data ends hold +29.3 ps or more at FF,
 and the worst write-data end of any bank +10.6 ps
 (sign-off's endpoint table).
 
+The macros keep the places of release 1.2: the macro map and the pin table
+written from the release layout's DEF (doc/bank_map.rst,
+doc/integration_pins.rst) differ from those of 1.1 and 1.2 only in the
+layout commit that each names.
+
 The port floor did not move the worst port register. ``u_pass_through.
 west_stage[116]`` sits 34.3 ps ahead of the mean at SS against the 40.0 ps
 band, because the tree builder put its leaf early, before any planned move.
