@@ -181,14 +181,15 @@ DRC sample
 
 The drc check reads 100 of the die's 496 windows a run, drawn by a seed. Both
 whole runs read the default draw of the same GDS (SHA-256 ``9a415584``), and
-six runs of the drc check alone (``signoff run signoff/grayling_mgt.toml -j 1
---only drc --seed N``, each with its own ``--out``) read seeds 2 to 7, two to
-four at a time beside other work, in 48 to 51 minutes each. All seven draws
-passed with 0 markers beyond the stock classes (119,793 to 121,872 stock
-markers a draw). Together they read 299 of the 496 windows, and 197 were
-never read: 127 of the 150 windows that lie more than half over the macros,
-which hold only wires, straps and pins in the GDS, and 70 of the other 346.
-The table below lists every unread window.
+eleven runs of the drc check alone (``signoff run signoff/grayling_mgt.toml
+-j 1 --only drc --seed N``, each with its own ``--out``) read seeds 2 to 12,
+two to five at a time, in 45 to 51 minutes each. That makes twelve draws,
+the most that the plan allows. All twelve passed with 0 markers beyond the
+stock classes (89,282 to 97,078 stock markers a draw by the check's own
+count). Together they read 330 of the 496 windows, and 166 were never read:
+116 of the 150 windows that lie more than half over the macros, which hold
+only wires, straps and pins in the GDS, and 50 of the other 346. The table
+below lists every unread window.
 
 .. include:: drc_windows.rst
 
@@ -222,7 +223,7 @@ the own checks passed after them.
 Not run
 ~~~~~~~
 
-* Five more drc draws, up to the twelve that the plan allows, have not run.
+* The 166 DRC windows listed above were never read.
 * We did not run ``make check-views-bad`` or ``make views-check`` on these
   views. The sign-off's rebuilt check found the committed views equal to the
   ones built from this layout.

@@ -49,5 +49,5 @@ layout_1250_scan,2026-12-22,bbabc54,final,0.0413,0.000,0.0063,0,0,,73352,flow fi
 layout_1250_rows,2026-12-22,fe90306,final,0.0413,0.000,0.0062,0,0,,73352,core held at 547 rows: die and 1628 pins equal release 1.2; 2398 hold buffers; worst port register 34.4 ps of the 40.0 ps band; see Speed grade 1250
 layout_1250,2026-12-22,808b16f,sign-off,0.0364,0.000,0.0062,0,0,13871,73328,whole sign-off of both grades on one DEF with --record (commit c95cbf1 and later records): SIGNOFF PASS grayling_mgt_1250 (+36.4 ps SS) and SIGNOFF PASS grayling_mgt (+116.9 ps SS); hold FF +6.2 ps; see Speed grade 1250
 ci_1_3,2026-12-22,f54d65b,ci,0.0364,0.000,0.0062,,,,,.ci/run in a clean clone with the flow at 0.800 ns and four drc draws beside it: 17 passed in 12 min; same final.def as the working build; see CI time (Release 1.3)
-drc_seeds_1_3,2026-12-22,c95cbf1,sign-off,,,,,0,,,drc with --seed 2 to 7 on the 1.3 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw 299 of 496 windows read; see Speed grade 1250 (DRC sample)
+drc_seeds_1_3,2026-12-22,c95cbf1,sign-off,,,,,0,,,drc with --seed 2 to 12 on the 1.3 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw 330 of 496 windows read in twelve draws; see Speed grade 1250 (DRC sample)
 release_1_3,2026-12-22,3aa73ff,sign-off,0.0364,0.000,0.0062,,0,13871,73328,make signoff SIGNOFF_FLAGS=--release in a clean clone inside the workspace: SIGNOFF PASS grayling_mgt and grayling_mgt_1250 (30 passed each; lock judged); two earlier attempts lost the 1.125 GHz run to the memory limit; see Speed grade 1250 (Release run)

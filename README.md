@@ -88,7 +88,7 @@ or whole sign-off run):
 | power at the workload | 148.80 mW | 134.29 mW | 134.29 mW | 134.27 mW | 134.886 mW |
 | IR drop VDD / VSS | 1.90% / 2.07% | 1.71% / 1.86% | 1.78% / 1.88% | 1.78% / 1.88% | 1.80% / 1.89% |
 | mutants, all / control | 90.0% / 80.0% | 90.0% / 80.0% | 90.0% / 80.0% | 93.3% / 80.0% | |
-| DRC windows read | 299 of 496 (7 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) | 218 of 496 |
+| DRC windows read | 330 of 496 (12 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) | 218 of 496 |
 | CI time | 12 min | | 25.5 min | 27.3 min | 61 min |
 
 RTL: no change. The timing plan (doc/spec.rst, section Timing plan at
@@ -109,11 +109,11 @@ the views and CI time.
 
 Open for 1.3:
 
-- The sampled DRC on the 1.3 GDS has read 299 of the 496 windows in seven
-  draws (the whole run's and seeds 2 to 7), all with 0 markers beyond the
-  stock classes. The 197 windows never read, 127 of them more than half over
-  the macros, are listed in runs/drc_windows.rst. Draws 8 to 12 are the
-  rest that the plan allows.
+- The sampled DRC on the 1.3 GDS read 330 of the 496 windows in twelve
+  draws (the whole run's and seeds 2 to 12), the most that the plan allows,
+  all with 0 markers beyond the stock classes. The 166 windows never read,
+  116 of them more than half over the macros and 50 elsewhere, are listed in
+  runs/drc_windows.rst.
 - The worst port register sits 34.3 ps from the mean against the 40.0 ps
   band at 1.25 GHz. The planned floor does not reach it, because the tree
   builder puts its leaf early.
