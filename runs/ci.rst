@@ -153,3 +153,11 @@ Times are from the start of the test command, read from the files that each
 step wrote. The steps are those of release 1.2 without the ECO's, with the
 grade check, the 1250 configuration's design check and the final layout's
 clock report added.
+
+At commit 167cb84, the last before the landing of release 1.3 and equal to
+f54d65b in everything but documents and records, ``.ci/run`` in a clean
+clone with an empty home, alone on the machine, passed again::
+
+    ci: 17 passed, 0 failed
+
+It took 722 s (12.0 minutes), and its layout wrote the same ``final.def``.

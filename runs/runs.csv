@@ -51,3 +51,4 @@ layout_1250,2026-12-22,808b16f,sign-off,0.0364,0.000,0.0062,0,0,13871,73328,whol
 ci_1_3,2026-12-22,f54d65b,ci,0.0364,0.000,0.0062,,,,,.ci/run in a clean clone with the flow at 0.800 ns and four drc draws beside it: 17 passed in 12 min; same final.def as the working build; see CI time (Release 1.3)
 drc_seeds_1_3,2026-12-22,c95cbf1,sign-off,,,,,0,,,drc with --seed 2 to 12 on the 1.3 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw 330 of 496 windows read in twelve draws; see Speed grade 1250 (DRC sample)
 release_1_3,2026-12-22,3aa73ff,sign-off,0.0364,0.000,0.0062,,0,13871,73328,make signoff SIGNOFF_FLAGS=--release in a clean clone inside the workspace: SIGNOFF PASS grayling_mgt and grayling_mgt_1250 (30 passed each; lock judged); two earlier attempts lost the 1.125 GHz run to the memory limit; see Speed grade 1250 (Release run)
+ci_1_3_alone,2026-12-22,167cb84,ci,0.0364,0.000,0.0062,,,,,.ci/run in a clean clone alone on the machine: 17 passed in 12.0 min; same final.def; see CI time (Release 1.3)

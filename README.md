@@ -43,8 +43,9 @@ the outline and pins of 1.2 (doc/spec.rst, section Speed grade 1250).
   The make took 39 minutes. Two earlier attempts in the same clone, with drc
   draws running beside them, each lost the 1.125 GHz run to the machine's
   memory limit (runs/grade_1250.rst, section Release run).
-- `.ci/run` in a clean clone at commit `f54d65b`, with the flow at 0.800 ns,
-  passed its 17 steps in 12 minutes (runs/ci.rst).
+- `.ci/run` in a clean clone, with the flow at 0.800 ns, passed its 17 steps
+  in 12 minutes at commit `f54d65b` with drc draws beside it, and in 12.0
+  minutes at `167cb84` alone on the machine (runs/ci.rst).
 
 Figures are from the whole runs with `--record` at commit `c95cbf1` on the
 same layout, which the release run matched, unless the last column says
