@@ -535,6 +535,36 @@ class GraylingModel:
         return walk
 
 
+# REGISTER PORT
+class RegisterPort:
+    """The host's view of CMD and ARG0 to ARG2 in front of the table model.
+
+    A CMD write is refused while a command runs, while the core is busy or down, and after a
+    management reset until each ARG register has been written since it. The port serves a write
+    that the host held over the reset as a new one, and the reset cleared the arguments.
+    """
+
+    def __init__(self, model):
+        self.model = model
+        self.management_reset()
+
+    def management_reset(self):
+        self.args = [0, 0, 0]
+        self.written = [False, False, False]
+
+    def write_arg(self, index, value):
+        self.args[index] = value & 0xFFFFFFFF
+        self.written[index] = True
+
+    def read_arg(self, index):
+        return self.args[index]
+
+    def write_cmd(self, opcode, busy=False, walkers_active=False):
+        if busy or not all(self.written):
+            return Result(REFUSED_BUSY)
+        return self.model.command(opcode & 0xF, *self.args, walkers_active=walkers_active)
+
+
 def suppressed(entry, source):
     if entry_suspended(entry):
         return True

@@ -175,5 +175,47 @@ class CounterTest(unittest.TestCase):
         self.assertEqual(self.model.counters, [0] * gm.COUNTERS)
 
 
+class RegisterPortTest(unittest.TestCase):
+    def setUp(self):
+        self.model = gm.GraylingModel()
+        self.port = gm.RegisterPort(self.model)
+
+    def write_args(self, *values):
+        for index, value in enumerate(values):
+            self.port.write_arg(index, value)
+
+    def test_command_after_all_arguments(self):
+        self.write_args(116, 100, 0)
+        self.assertEqual(self.port.write_cmd(gm.INSERT).code, gm.OK)
+        self.assertEqual(len(self.model.chain(116)), 1)
+
+    def test_power_up_refuses_until_written(self):
+        self.assertEqual(self.port.write_cmd(gm.READ_HEAD).code, gm.REFUSED_BUSY)
+        self.port.write_arg(0, 5)
+        self.port.write_arg(1, 0)
+        self.assertEqual(self.port.write_cmd(gm.READ_HEAD).code, gm.REFUSED_BUSY)
+        self.port.write_arg(2, 0)
+        self.assertEqual(self.port.write_cmd(gm.READ_HEAD).code, gm.OK)
+
+    def test_held_insert_after_management_reset(self):
+        self.write_args(116, 100, 0)
+        self.port.management_reset()
+        self.assertEqual([self.port.read_arg(index) for index in range(3)], [0, 0, 0])
+        self.assertEqual(self.port.write_cmd(gm.INSERT).code, gm.REFUSED_BUSY)
+        self.assertEqual(self.model.chain(0), [])
+        self.assertEqual(self.model.chain(116), [])
+
+    def test_arguments_kept_between_commands(self):
+        self.write_args(*gm.insert_args(9, 4, encap=1))
+        self.assertEqual(self.port.write_cmd(gm.INSERT).code, gm.OK)
+        self.port.write_arg(1, gm.insert_args(9, 6, encap=2)[1])
+        self.assertEqual(self.port.write_cmd(gm.INSERT).code, gm.OK)
+        self.assertEqual([gm.entry_port(data) for _, data in self.model.chain(9)], [4, 6])
+
+    def test_busy_refuses(self):
+        self.write_args(3, 0, 0)
+        self.assertEqual(self.port.write_cmd(gm.READ_HEAD, busy=True).code, gm.REFUSED_BUSY)
+
+
 if __name__ == "__main__":
     unittest.main()
