@@ -109,7 +109,7 @@ Port budgets
      - ``mgmt_clk``
      - 1.8 ns, 0
      - 1.8 ns, 0
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in functional mode
+   * - ``scan_in``, ``scan_out`` in functional mode (``scan_en`` held at 0)
      - ``clk`` (``scan_in[15]``: ``mgmt_clk``)
      - 30% of the period, 0
      - 30% of the period, 0
@@ -309,10 +309,11 @@ Scan
   tester's shift clock on both ``clk`` and ``mgmt_clk``. Chain 15 starts with
   the 335 management-domain flops and crosses to the core tree through a
   lockup latch (``scan_lockup_15``), open while the management clock is low.
-- ``scan_en`` is timed to ``clk`` with 30% of the period in functional mode
-  and to the shift clock with 3.0 ns in shift mode. It drives every clock
-  gate's test enable and holds the SRAM chip enables low, so the macros keep
-  their contents through shift and capture.
+- ``scan_en`` is held at 0 in functional mode and is not timed there. In
+  shift mode it is timed to the shift clock with 3.0 ns, on its paths to every
+  scan flop, clock gate test enable and SRAM chip enable gate. It holds the
+  SRAM chip enables low while it is high, so the macros keep their contents
+  through shift. A capture edge with a shifted-in write state writes a macro.
 - A shift sequence: hold ``rst_n`` and ``mgmt_rst_n`` high, raise ``scan_en``
   at least one shift period before the first shift edge, shift the longest
   chain's length plus one, then lower ``scan_en`` for the capture edge.

@@ -139,8 +139,8 @@ Ports
      - in
      - 1
      -
-     - 30% / 3.0 ns
-     - Scan shift enable, 0 in functional mode.
+     - 0 / 3.0 ns
+     - Scan shift enable, held at 0 in functional mode.
    * - ``scan_in``
      - in
      - 16
@@ -157,10 +157,14 @@ Ports
 A budget is the external delay before an input or after an output, counted
 from the mean clock arrival at the port registers. Minimum delays are 0.
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs drive 10 fF.
-The scan ports have 30% of the period in functional mode. In shift mode both
-clock ports carry a 100 MHz shift clock and all ports have 3.0 ns. The reset
-pins are bounded by a maximum delay of 0.888 ns to the flops they reach, and
-they also reach ``desc_ready`` and ``reg_ack`` directly (see Resets).
+In functional mode ``scan_en`` is held at 0 and not timed, and ``scan_in``
+and ``scan_out`` have 30% of the period. In shift mode both clock ports carry
+a 100 MHz shift clock and all ports, ``scan_en`` included, have 3.0 ns. The
+reset pins are bounded by a maximum delay of one core period (0.888 ns) to the
+flops they reach. They also reach ``desc_ready`` and ``reg_ack`` directly (see
+Resets). Inside the block ``rst_n`` reaches ``desc_ready`` within the period
+less the output's budget, and ``mgmt_rst_n`` reaches ``reg_ack`` within one
+core period.
 
 All inputs are sampled at rising edges of their clock. All outputs come
 straight from registers, except ``desc_ready`` and ``reg_ack``, which are
@@ -382,9 +386,11 @@ Commands
 A command is started by writing its opcode to CMD. The arguments are copied
 from ARG0 to ARG2 at that write, and the ARG registers may be rewritten at once
 for the next command. A CMD write is refused (code 1) when a command is
-running, when the core is still executing a command, or when the core is down.
-The block then sets done and code 1 and leaves running and the result
-registers as they were. A refused command never runs.
+running, when the core is still executing a command, when the core is down,
+or when ARG0, ARG1 and ARG2 have not each been written since the last
+management reset (the power-up reset included). The block then sets done and
+code 1 and leaves running and the result registers as they were. A refused
+command never runs.
 
 An admitted CMD write sets running and clears done. When the command ends,
 running clears, done sets, and code, RESULT0 and RESULT1 take its results. The
@@ -614,7 +620,8 @@ A management reset (``mgmt_rst_n`` low) is seen as follows.
 - A request raised while ``mgmt_rst_n`` is low, or in the first cycle after
   it rises, is held by the host under the handshake and is served once the
   port is out of its synchronised reset.
-- The registers read their reset values. A command that was running goes on
+- The registers read their reset values, and CMD writes are refused until
+  ARG0 to ARG2 have each been written again. A command that was running goes on
   in the core, changes the table and loses its result. Until it ends, STATUS
   shows core busy and CMD writes are refused. A clearing READ_COUNTER that
   runs on through the reset still clears its counter, and the value it read
@@ -683,6 +690,12 @@ Where requests meet
      - The command completes in the core and its result is lost. CMD writes
        are refused until STATUS shows core busy low. Whether a CMD write
        acknowledged just before the reset ran can be seen only in the table.
+   * - A management reset while the host holds a CMD write, or after the
+       block raised ``reg_ack`` for it and before the host saw it.
+     - The write is served again after the reset and refused with code 1,
+       since no argument has been written since the reset. Nothing runs on
+       the cleared arguments. A write that the block took before its
+       synchronised reset acted may have run once.
    * - A CMD write while a command runs.
      - Refused with code 1, and done is set. The running command, its
        arguments and the result registers are not affected, and when it ends
@@ -711,5 +724,6 @@ Where requests meet
        initialisation. The credit is counted.
    * - A register access in the first cycle after a reset.
      - After a core reset it is served at once and STATUS shows core down.
-       After a management reset it is served once the port is out of reset,
-       and a CMD write is admitted only if the core is idle and up.
+       After a management reset it is served once the port is out of reset.
+       A CMD write is then refused with code 1, because ARG0 to ARG2 have
+       not been written since the reset.

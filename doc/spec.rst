@@ -623,8 +623,15 @@ held data, qualified by the synchronised toggle.
      - status code, RESULT0 and RESULT1
 
 On the management side, a CMD write starts a command only if no command is
-running, ``req_toggle`` equals the synchronised ``ack_toggle``, and the
-synchronised ``core_busy`` and ``core_down`` are both low. The opcode and
+running, ``req_toggle`` equals the synchronised ``ack_toggle``, the
+synchronised ``core_busy`` and ``core_down`` are both low, and each of ARG0,
+ARG1 and ARG2 has been written since the last management reset. The port
+keeps one flag per argument for this, cleared by the reset and set by a write
+to that argument. Without the flags, a CMD write that the host holds over a
+management reset is served again after it and runs on the arguments that the
+reset cleared. Keeping the arguments through the reset is no cure, because a
+write that the port admitted just before its synchronised reset would then run
+twice. The opcode and
 arguments are then copied into the hold registers and ``req_toggle`` is
 toggled. Any other CMD write is refused. A running command ends when the
 synchronised ``ack_toggle`` equals ``req_toggle``, and its held result is then
@@ -710,8 +717,8 @@ A core reset alone does the following.
 
 A management reset alone does the following.
 
-- The register port is cleared, including the arguments, status and results,
-  and ``req_toggle`` returns to 0.
+- The register port is cleared, including the arguments, their written
+  flags, status and results, and ``req_toggle`` returns to 0.
 - A command running in the core completes and changes the table, and its
   result is dropped. Until it ends, CMD writes are refused.
 - Descriptors, walks, copies, credits and the event counters are not affected.
