@@ -140,6 +140,10 @@ Clocks and resets
 
 - ``clk`` is 1.125 GHz (1.25 GHz at the 1250 grade) and ``mgmt_clk`` 250 MHz.
   They are asynchronous, and the block needs no phase relation between them.
+  ``clk`` must be above 650 MHz while ``mgmt_clk`` is 250 MHz, for the order
+  of the management reset and the request toggle at the core
+  (*Grayling-MGT specification*, section Register port and command
+  handshake).
 - The block's clock insertion delay is in its Liberty view. The chip must
   deliver ``clk`` so that its registers at the ``desc_``, ``rep_`` and ``pt_``
   ports meet the budgets above against that delay. The clock report of the
@@ -426,9 +430,6 @@ Known limitations
 - The SRAM views are the kit's typical-only fakeram models, derated by 10%
   at every corner, and the GDS holds the macros as their LEF pins only. Every
   figure that involves a macro path is an estimate.
-- 148 registers of the register port and the splice engine have a common
-  load enable but no clock gate, because we froze the RTL before the gating
-  check named them (run record *Own checks*, section Clock gating).
 - The timing models leave out the crossing bounds and read the reset bounds
   about one insertion delay late, so resets and crossings must be timed on
   the netlist.

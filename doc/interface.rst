@@ -284,8 +284,10 @@ The port is a four-phase handshake on ``mgmt_clk``.
 1. The host drives ``reg_write``, ``reg_addr`` and, for a write,
    ``reg_wdata``, and raises ``reg_req``. It keeps them stable until it sees
    ``reg_ack`` high.
-2. The block raises ``reg_ack`` at the earliest one ``mgmt_clk`` edge after
-   the edge at which it samples ``reg_req`` high. For a read, ``reg_rdata`` is
+2. The block raises ``reg_ack`` at the ``mgmt_clk`` edge after the one at
+   which it samples ``reg_req`` high. After a management reset it first
+   samples ``reg_req`` at the seventh rising ``mgmt_clk`` edge after
+   ``mgmt_rst_n`` rises. For a read, ``reg_rdata`` is
    valid while ``reg_ack`` is high. A write has taken effect when ``reg_ack``
    rises, and a later read sees it.
 3. The host drops ``reg_req``.
@@ -325,19 +327,20 @@ Register map
    * - 0x04
      - CMD
      - WO, reads 0
-     - [3:0] opcode. A write starts a command or is refused.
+     - [3:0] opcode, other bits ignored. A write starts a command or is
+       refused.
    * - 0x05
      - ARG0
      - RW
-     - Argument 0.
+     - Argument 0, 32 bits.
    * - 0x06
      - ARG1
      - RW
-     - Argument 1.
+     - Argument 1, 32 bits.
    * - 0x07
      - ARG2
      - RW
-     - Argument 2.
+     - Argument 2, 32 bits.
    * - 0x08
      - STATUS
      - RO
@@ -372,10 +375,12 @@ STATUS fields (other bits read 0):
        write.
    * - [8]
      - core down
-     - The core is in reset or initialising the tables (synchronised).
+     - The core is in reset or initialising the tables (synchronised, at
+       most four ``mgmt_clk`` cycles behind the core).
    * - [9]
      - core busy
-     - The core is executing a command (synchronised).
+     - The core is executing a command (synchronised, at most four
+       ``mgmt_clk`` cycles behind the core).
 
 The ARG, STATUS and RESULT registers are 0 after a management reset.
 
@@ -474,14 +479,17 @@ walks the chain.
      - [11:0] first free pointer, [21:12] count, [22] closed
      - entries lost in this bank
 
-Argument bits that are not listed are ignored.
+Argument bits that are not listed are ignored. Result bits that the table
+does not list read 0.
 
 - **INSERT** adds an entry to the group after every entry with an equal or
   lower egress port. Entries are allocated from the banks in turn, and after a
   core reset the first eight inserts get pointers 0x000 to 0x007. It ends with
   code 3 when no open free list has an entry.
 - **DELETE** removes the first entry in chain order whose egress port and
-  encapsulation index both match. It ends with code 2 when none matches. The
+  encapsulation index both match. The walk stops at the first entry with a
+  higher egress port, or at the last entry, and the command then ends with
+  code 2. The
   removed entry is reused only after every packet that could still read it
   has left the block.
 - **READ_HEAD** and **READ_ENTRY** return the word in corrected form. With an
@@ -510,7 +518,10 @@ INSERT and DELETE end with code 4, before writing anything, when they read an
 uncorrectable head or entry. So does INSERT when the free-list entry it would
 take is uncorrectable. That free list is then closed and its remaining entries
 are counted as lost. The list reopens when an entry removed from that bank by
-a later DELETE is released to it.
+a later DELETE is released to it. An INSERT or DELETE whose walk would read a
+4,097th entry ends with code 4 and writes nothing. No command rewrites an
+uncorrectable head or chain entry. Only a core reset, which empties every
+group, clears it.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +544,8 @@ a later DELETE is released to it.
      - INSERT found no open free list with an entry.
    * - 4
      - UNCORRECTABLE
-     - An uncorrectable head or entry was read.
+     - An uncorrectable head or entry was read, or an INSERT or DELETE walk
+       would read a 4,097th entry.
    * - 5
      - ABORTED_CORE_RESET
      - A core reset ended the command.
@@ -576,9 +588,9 @@ of one counter leaves the other eleven as they are.
    * - 7
      - entry reads uncorrectable, by walks and commands
    * - 8
-     - head reads corrected
+     - head reads corrected, by descriptors and commands
    * - 9
-     - head reads uncorrectable
+     - head reads uncorrectable, by descriptors and commands
    * - 10
      - free entries lost when a free list closed
    * - 11
@@ -596,7 +608,8 @@ A core reset (``rst_n`` low) is seen at the ports as follows.
 
 - ``desc_ready`` falls with ``rst_n``, and no descriptor is taken while
   ``rst_n`` is low. It stays low after ``rst_n`` rises until the tables are
-  initialised, about 512 cycles later.
+  initialised, and rises by the 520th rising ``clk`` edge after ``rst_n``
+  rises.
 - Copies already loaded keep appearing on ``rep_valid`` until the synchronised
   reset reaches the lanes, which is no later than the fourth rising ``clk``
   edge after ``rst_n`` falls (one more if a synchroniser resolves late). They

@@ -424,11 +424,13 @@ The rule holds for these reasons.
 - A dropped descriptor stays in its group's queue until it retires by the
   normal rule, and the links of the packets behind it keep their order (S3).
 
-Packets of one group therefore follow each other about one hop apart. Without
-contention, a follower's copy of an entry is loaded at most 7 cycles (a hop and
-two) after its predecessor's copy of the same entry. A single busy group with
-chains of L entries gives about L/6 copies a cycle, and the testbench holds it
-to at least 80% of that. The order
+Packets of one group therefore follow each other about one hop apart. On a
+chain of distinct ports, and without contention, a follower's copy of an entry
+is loaded at most 7 cycles (a hop and two) after its predecessor's copy of the
+same entry, and a single busy group with chains of L entries gives about L/6
+copies a cycle. The testbench holds the latter to at least 80% of that. Where
+entries share a port, a follower's copies to that port wait until its
+predecessor has loaded a copy to a higher port or retired. The order
 between copies of different groups, and between copies of one group to
 different ports, is free.
 
@@ -466,7 +468,9 @@ Delete
 ~~~~~~
 
 1. Read the head, then walk to the first entry in chain order whose egress
-   port and encapsulation index both match.
+   port and encapsulation index both match. The walk stops at the first entry
+   with a higher egress port, or at the last entry, and the command then ends
+   with code 2.
 2. Write the predecessor's next pointer, or the head pointer, with the removed
    entry's next pointer, and set the predecessor's last flag if the removed
    entry was last. This is the unlink write.
@@ -524,8 +528,8 @@ lost.
 - Allocation reads the first entry and makes its next pointer the new first
   entry. If that entry has the last flag, the list becomes empty.
 - A release writes the entry with its next pointer set to the old first
-  entry and the last flag set if the list was empty, and makes it the first
-  entry.
+  entry, or with next pointer 0 and the last flag set if the list was empty
+  or closed, and makes it the first entry.
 - If the read in an allocation is uncorrectable, the list is closed (count 0,
   closed set), the entries it still held are added to the bank's lost count
   and to the lost-entry counter, and the command ends with the uncorrectable
@@ -669,12 +673,18 @@ Three further rules close races between the synchronisers.
   side's true state from the first cycle after a reset, so a CMD write in that
   cycle sees a busy core, and the power-up reset sees the management reset
   level during a core reset.
-- Each toggle passes two more flops after its synchroniser. A reset changes
-  its side's down level no later than its toggle, and two synchronisers can
-  resolve a cycle apart, so without the extra stages the other side could see
-  a toggle return to 0 before the reset level. The core would take that for a
-  request, and the management side for a completion of a command that the
-  core reset had cut.
+- The acknowledge toggle passes two more flops after its synchroniser. A
+  core reset changes ``core_down`` and ``ack_toggle`` at one edge, and two
+  synchronisers can resolve a cycle apart, so without the extra stages the
+  management side could see the toggle return to 0 before the down level and
+  take it for the completion of a command that the reset had cut.
+- The request toggle passes a bare synchroniser. The management reset level
+  rises one ``mgmt_clk`` cycle before ``req_toggle`` returns to 0, so the core
+  sees ``mgmt_down`` first and never takes the return for a request. That
+  order holds while two ``clk`` periods plus the 0.888 ns crossing bound fit
+  in one ``mgmt_clk`` period, so ``clk`` must be above 650 MHz with a 250 MHz
+  ``mgmt_clk``. Below that, a management reset with both toggles at rest at 1
+  can start the last command again from the hold registers.
 - The core lowers ``core_busy`` a few cycles before it changes
   ``ack_toggle``, so the management side never sees a completion while core
   busy still reads high.
@@ -982,7 +992,7 @@ groups with chains of at least 4 entries, and returns credits within the round
 trip that 32 credits cover. Because the intake takes one descriptor a cycle,
 chains of 3 entries could give at most 3 copies a cycle, and the order rule
 limits a single group to about L/6 copies a cycle (about 1.4 for 8-entry
-chains). The single-group figure is reported by test=single_group and is not a
+chains of distinct ports). The single-group figure is reported by test=single_group and is not a
 target. The workload run also gives the activity for the power analysis. The
 measured figures are to be entered from runs/ (see the README's results table).
 
