@@ -395,7 +395,9 @@ running, when the core is still executing a command, when the core is down,
 or when ARG0, ARG1 and ARG2 have not each been written since the last
 management reset (the power-up reset included). The block then sets done and
 code 1 and leaves running and the result registers as they were. A refused
-command never runs.
+CMD write starts nothing. A CMD write that met a management reset may still
+have started its command before the reset and read code 1 after it (see Where
+requests meet), so the host must check the table before it repeats one.
 
 An admitted CMD write sets running and clears done. When the command ends,
 running clears, done sets, and code, RESULT0 and RESULT1 take its results. The
@@ -535,7 +537,7 @@ group, clears it.
      - The command completed.
    * - 1
      - REFUSED_BUSY
-     - The CMD write was refused and the command did not run.
+     - The CMD write was refused and started nothing.
    * - 2
      - NOT_FOUND
      - DELETE found no matching entry.
@@ -701,14 +703,16 @@ Where requests meet
        then initialised anyway.
    * - A management reset while a command runs.
      - The command completes in the core and its result is lost. CMD writes
-       are refused until STATUS shows core busy low. Whether a CMD write
+       are refused until STATUS shows core busy low and ARG0 to ARG2 have
+       each been written again. Whether a CMD write
        acknowledged just before the reset ran can be seen only in the table.
    * - A management reset while the host holds a CMD write, or after the
        block raised ``reg_ack`` for it and before the host saw it.
      - The write is served again after the reset and refused with code 1,
        since no argument has been written since the reset. Nothing runs on
        the cleared arguments. A write that the block took before its
-       synchronised reset acted may have run once.
+       synchronised reset acted may have run once, and STATUS then still
+       reads code 1.
    * - A CMD write while a command runs.
      - Refused with code 1, and done is set. The running command, its
        arguments and the result registers are not affected, and when it ends
