@@ -435,3 +435,81 @@ minor, and each was taken into the plan or the flow.
      - The rule is the frequency ratio of 0.9, rounded up to the ps, in the
        specification and the integration notes.
      - none needed
+
+
+Register port repair review
+---------------------------
+
+Release 1.3 had three faults, A1 to A3, which the repair fixes. Before the
+repair was laid out we gave its RTL change, the constraints, the interface and
+specification sections of the register port and the reference model's port to
+a reviewer who had no part in them. The reviewer simulated the register port
+alone, with the fall of ``mgmt_rst_n`` swept in 0.5 ns steps across a host's
+three argument writes and CMD write at reset widths of 4 and 7 cycles, and
+timed the new bounds on the placed netlist at SS. No command started more than
+once or on arguments that the host had not written. The findings P1 to P4 are
+minor, and each was taken into the documents or the RTL. The reviewer did not
+run the bench, gate-level simulation, the crossing, equivalence or scan checks,
+or timing on a routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The host writes ARG0 to ARG2 for an INSERT of group 116 and raises a
+       CMD write, and ``mgmt_rst_n`` falls before the next ``mgmt_clk`` edge.
+       The port serves the held write after the reset on the cleared
+       arguments, and group 0 gains an entry for port 0. The same happens to
+       a request raised during the reset and to one whose ``reg_ack`` the
+       reset cut.
+     - serious
+     - A CMD write is refused (code 1) after a management reset until each
+       argument has been written since it.
+     - test=handshake (locked bench), three timings at each management
+       reset step
+   * - A2
+     - ``mgmt_rst_n`` to ``reg_ack`` was a full false path, so no mode,
+       corner or view timed it.
+     - minor
+     - A bound of one core period inside the block at each grade.
+     - slack and constrained checks of both configurations
+   * - A3
+     - Case analysis held ``scan_en`` constant in both modes, so its paths to
+       the scan flops, clock gates and SRAM enables were timed nowhere.
+     - minor
+     - ``scan_en`` is left free in shift mode and timed with its 3.0 ns
+       budget.
+     - slack of the shift mode
+   * - P1
+     - A CMD write admitted just before the synchronised reset acts runs,
+       and the same held write is refused after the reset, so STATUS reads
+       code 1 for a command that ran. The interface said that a refused
+       command never runs.
+     - minor
+     - The interface says that such a write may have started its command and
+       that the host checks the table before it repeats it.
+     - test=handshake, timing 2
+   * - P2
+     - The three written flags were one vector written from three processes
+       on three gated clocks, which the simulator flags as multiply driven.
+     - minor
+     - One flag per argument, each in its argument's process.
+     - bench build log
+   * - P3
+     - The integration notes gave 335 management-domain flops at the head of
+       chain 15, where the repair has 338.
+     - minor
+     - The count of the repair layout.
+     - ``make checks`` (scan chains)
+   * - P4
+     - The row for a management reset while a command runs said CMD writes
+       are admitted again once core busy is low.
+     - minor
+     - The row also names the argument writes.
+     - none needed
