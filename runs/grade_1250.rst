@@ -164,17 +164,17 @@ count +53.7 ps, head read +54.4 ps and the arbiters' round-robin mask into
 ``macro_row`` +56.8 ps. Classes moved by up to 37 ps between the trial and
 this layout, more than the 20 ps we had allowed, and every one closed.
 
-.. include:: signoff_paths_1250.rst
+.. include:: signoff_paths_1250_1_3.rst
 
-.. include:: signoff_paths.rst
+.. include:: signoff_paths_1_3.rst
 
-.. include:: signoff_timing.rst
+.. include:: signoff_timing_1_3.rst
 
-.. include:: signoff_timing_1125.rst
+.. include:: signoff_timing_1125_1_3.rst
 
-.. include:: hold_census.rst
+.. include:: hold_census_1_3.rst
 
-.. include:: power_split.rst
+.. include:: power_split_1_3.rst
 
 DRC sample
 ~~~~~~~~~~
@@ -191,7 +191,7 @@ count). Together they read 330 of the 496 windows, and 166 were never read:
 only wires, straps and pins in the GDS, and 50 of the other 346. The table
 below lists every unread window.
 
-.. include:: drc_windows.rst
+.. include:: drc_windows_1_3.rst
 
 Release run
 ~~~~~~~~~~~
