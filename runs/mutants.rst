@@ -88,3 +88,15 @@ counter 5's gate enable, the return register's gate enable, the walker's
 read-in-flight flag four times and deferred-free slot 1's pointer load. The
 1250 runs clock the bench at 0.800 ns and the 1.125 GHz runs at 0.888 ns, and
 both read the same verdicts.
+
+Release 1.3.1
+-------------
+
+The whole sign-off runs of both grades at commit 7c5834f each caught 27 of 30
+and 17 of 20. The six survivors are counter 5's gate enable, the return
+register's gate enable, the walker's read-in-flight flag three times and
+deferred-free slot 1's pointer load, all worked through above. 1.3's fourth
+read-in-flight survivor (the inverted ``request_inflight & ~capture``) is not
+among them. The repair adds mutation sites to the register port and the
+control numbers moved by one, so we have not checked whether the draw still
+holds that mutant.
