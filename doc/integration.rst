@@ -149,7 +149,7 @@ Clocks and resets
   ports meet the budgets above against that delay. The clock report of the
   final layout with its extracted parasitics (``make check-clocks
   CLOCK_REPORT_DB=build/layout/final.odb
-  CLOCK_REPORT_SPEF=build/layout/final.spef``, layout of commit 79901a3)
+  CLOCK_REPORT_SPEF=build/layout/final.spef``, layout of commit 0181c8e)
   gives:
 
   .. list-table::
@@ -160,25 +160,25 @@ Clocks and resets
        - spread over all registers
        - port registers from the mean
      * - ``clk`` SS
-       - 293.4 ps
-       - 263.7 to 323.9 ps
-       - within 29.7 ps
+       - 270.1 ps
+       - 245.0 to 303.0 ps
+       - within 25.1 ps
      * - ``clk`` TT
-       - 217.6 ps
-       - 196.9 to 240.8 ps
-       - within 20.6 ps
+       - 199.7 ps
+       - 179.1 to 228.4 ps
+       - within 17.8 ps
      * - ``clk`` FF
-       - 175.2 ps
-       - 158.4 to 195.1 ps
-       - within 16.8 ps
+       - 160.8 ps
+       - 140.0 to 188.3 ps
+       - within 14.7 ps
      * - ``mgmt_clk`` SS
-       - 276.0 ps
-       - 274.1 to 280.0 ps
-       - within 4.0 ps
+       - 277.4 ps
+       - 276.0 to 279.8 ps
+       - within 2.4 ps
      * - ``mgmt_clk`` FF
-       - 161.6 ps
-       - 158.5 to 163.4 ps
-       - within 3.1 ps
+       - 162.3 ps
+       - 161.0 to 164.4 ps
+       - within 2.0 ps
 
 - We clock each macro pair ahead of its registers on purpose (specification,
   section Clock trees). The same report gives each pair's clock arrival beside
@@ -197,93 +197,93 @@ Clocks and resets
        - FF writers
        - FF readers
      * - bank 0
-       - 239.6 to 240.6 ps
-       - 293.8 ps
-       - 287.7 ps
-       - 145.9 to 146.8 ps
-       - 177.5 ps
-       - 177.1 ps
+       - 214.3 to 214.9 ps
+       - 268.7 ps
+       - 269.8 ps
+       - 126.9 to 127.5 ps
+       - 159.0 ps
+       - 155.8 ps
      * - bank 1
-       - 249.4 ps
-       - 293.9 ps
-       - 305.3 ps
-       - 151.8 ps
-       - 173.7 ps
-       - 188.5 ps
+       - 231.3 to 232.0 ps
+       - 270.6 to 270.7 ps
+       - 277.2 ps
+       - 140.3 to 140.9 ps
+       - 160.1 to 160.2 ps
+       - 167.5 ps
      * - bank 2
-       - 241.3 to 242.2 ps
-       - 290.7 ps
-       - 300.8 ps
-       - 145.9 to 146.7 ps
-       - 172.5 ps
-       - 178.7 ps
+       - 219.4 to 220.0 ps
+       - 257.7 ps
+       - 277.8 ps
+       - 132.2 to 132.7 ps
+       - 153.8 ps
+       - 167.3 ps
      * - bank 3
-       - 240.6 to 241.6 ps
-       - 289.4 ps
-       - 295.4 ps
-       - 146.9 to 147.7 ps
-       - 167.6 ps
-       - 174.7 ps
+       - 230.3 to 231.3 ps
+       - 258.2 ps
+       - 265.0 ps
+       - 136.6 to 137.5 ps
+       - 152.9 ps
+       - 158.4 ps
      * - bank 4
-       - 234.7 to 235.3 ps
-       - 291.5 ps
-       - 288.8 ps
-       - 138.4 to 139.0 ps
-       - 169.6 ps
-       - 168.2 ps
+       - 240.0 to 240.7 ps
+       - 268.9 ps
+       - 266.7 ps
+       - 142.1 to 142.7 ps
+       - 156.4 ps
+       - 155.1 ps
      * - bank 5
-       - 250.1 to 250.8 ps
-       - 300.7 ps
-       - 294.9 ps
-       - 153.9 to 154.5 ps
-       - 181.4 ps
-       - 180.1 ps
+       - 241.9 to 243.0 ps
+       - 267.1 ps
+       - 268.3 ps
+       - 145.4 to 146.3 ps
+       - 159.0 ps
+       - 160.7 ps
      * - bank 6
-       - 258.8 to 259.8 ps
-       - 281.9 ps
-       - 290.5 ps
-       - 150.9 to 151.7 ps
-       - 167.6 ps
-       - 170.4 ps
+       - 225.6 to 226.6 ps
+       - 264.0 ps
+       - 266.1 ps
+       - 140.4 to 141.2 ps
+       - 156.4 ps
+       - 159.1 ps
      * - bank 7
-       - 252.4 to 253.5 ps
-       - 292.7 ps
-       - 291.5 ps
-       - 156.2 to 157.2 ps
-       - 176.8 ps
-       - 174.9 ps
+       - 235.0 to 236.1 ps
+       - 269.8 ps
+       - 261.7 ps
+       - 144.3 to 145.2 ps
+       - 162.7 ps
+       - 156.3 ps
      * - heads 0 and 1
-       - 243.7 to 244.5 ps
-       - 295.8 ps
-       - 291.8 ps
-       - 146.3 to 147.1 ps
-       - 172.2 ps
-       - 174.6 ps
+       - 221.0 to 221.9 ps
+       - 268.1 ps
+       - 272.4 ps
+       - 127.7 to 128.5 ps
+       - 156.7 ps
+       - 153.3 ps
      * - heads 2 and 3
-       - 242.6 to 243.4 ps
-       - 295.8 ps
-       - 291.8 ps
-       - 145.1 to 145.9 ps
-       - 172.2 ps
-       - 174.6 ps
+       - 220.0 to 220.9 ps
+       - 268.1 ps
+       - 272.4 ps
+       - 131.6 to 132.5 ps
+       - 156.7 ps
+       - 153.3 ps
      * - heads 4 and 5
-       - 244.7 to 245.6 ps
-       - 295.8 ps
-       - 291.8 ps
-       - 147.4 to 148.3 ps
-       - 172.2 ps
-       - 174.6 ps
+       - 215.1 to 216.0 ps
+       - 268.1 ps
+       - 272.4 ps
+       - 121.7 to 122.4 ps
+       - 156.7 ps
+       - 153.3 ps
      * - heads 6 and 7
-       - 261.9 to 262.8 ps
-       - 295.8 ps
-       - 291.8 ps
-       - 157.6 to 158.4 ps
-       - 172.2 ps
-       - 174.6 ps
+       - 224.1 to 225.0 ps
+       - 268.1 ps
+       - 272.4 ps
+       - 130.7 to 131.5 ps
+       - 156.7 ps
+       - 153.3 ps
 
 - The block keeps at least 6 ps of hold slack at SS and FF in both modes
-  (+6.1 ps at FF and +14.3 ps at SS in the sign-off run on the 1.1
-  layout). A flat timing of the chip reads hold inside a block 4 to 6 ps
+  (+6.1 ps at FF and +19.0 ps at SS in the whole sign-off runs of release
+  1.3.1 at both grades). A flat timing of the chip reads hold inside a block 4 to 6 ps
   worse than the block alone, so that margin is for the chip's flat timing
   and must not be spent on the block's own paths.
 - ``rst_n`` and ``mgmt_rst_n`` are active low and asynchronous at the pin,
@@ -293,7 +293,9 @@ Clocks and resets
   at least 4 ``mgmt_clk`` cycles. At power-up both must be low together for at
   least 8 ``mgmt_clk`` cycles, because only that resets the lane credits.
 - ``desc_ready`` falls directly with ``rst_n`` and ``reg_ack`` directly with
-  ``mgmt_rst_n``. These are asynchronous paths through the block.
+  ``mgmt_rst_n``. These are asynchronous paths through the block, bounded
+  inside it to the core period less the ``desc_ready`` budget and to one core
+  period.
 - Either reset may be asserted alone at any time. The block keeps its lane
   credits through a reset of one domain, so the egress queue manager must keep
   its credit state then too, and reset it only together with both resets of
@@ -311,7 +313,7 @@ Scan
   length inverts its data.
 - Shift runs at 100 MHz with ``scan_en`` high, both resets held high and the
   tester's shift clock on both ``clk`` and ``mgmt_clk``. Chain 15 starts with
-  the 335 management-domain flops and crosses to the core tree through a
+  the 338 management-domain flops and crosses to the core tree through a
   lockup latch (``scan_lockup_15``), open while the management clock is low.
 - ``scan_en`` is held at 0 in functional mode and is not timed there. In
   shift mode it is timed to the shift clock with 3.0 ns, on its paths to every
@@ -339,16 +341,16 @@ Power
   die's origin, VSS bumps on the same grid 25 um further north, each a 16 um
   pad that feeds every M9 strap of its rail under it. A chip whose bumps
   stand elsewhere must analyse the block again with its own.
-- At the workload's activity, with 1.8 mW added per entry macro and 1.0 mW
-  per head macro, the static drop is 1.78% (12.4 mV) on VDD and 1.88%
-  (13.2 mV) on VSS (release run of the 1.1 layout). The limit of 3% per rail
-  is shared between the levels, because their drops add, and the chip must
-  budget its own drop (bumps, package and grid down to the block's M9) in the
-  1.1 to 1.2 points left.
+- At the workload's activity at 1.125 GHz, with 1.8 mW added per entry macro
+  and 1.0 mW per head macro, the static drop is 1.80% (12.6 mV) on VDD and
+  1.95% (13.6 mV) on VSS (whole sign-off run of release 1.3.1). The limit of
+  3% per rail is shared between the levels, because their drops add, and the
+  chip must budget its own drop (bumps, package and grid down to the block's
+  M9) in the 1.05 to 1.2 points left.
 - Macro power enters the power figure as the kit's typical Liberty figure
   (75.8 mW) with the specification's full-load figure (16 x 1.8 mW and
-  8 x 1.0 mW, 36.8 mW in all) added, 112.6 mW of the block's 134.3 mW at the
-  workload, an estimate. The IR analysis puts the added figure at each
+  8 x 1.0 mW, 36.8 mW in all) added, 112.6 mW of the block's 134.4 mW at the
+  workload at 1.125 GHz, an estimate. The IR analysis puts the added figure at each
   macro's supply pins.
 
 
@@ -415,14 +417,30 @@ parasitics are new, and the chip must take them for either grade.
   SET_CREDITS (*Grayling-MGT interface*, section Commands).
 - The macros draw more at the faster clock (2.0 mW per entry macro and
   1.12 mW per head macro at full load, 41.0 mW in all). At the workload the
-  block then takes 148.8 mW, and the static drop is 1.90% (13.3 mV) on VDD
-  and 2.07% (14.5 mV) on VSS, which leaves the chip 0.93 points of the 3%
-  (whole sign-off run of the 1250 configuration at commit c95cbf1). At
-  1.125 GHz the same layout takes 134.3 mW and drops 1.71% and 1.86%.
-- The worst hold slack of the block is +6.2 ps at FF in both modes and both
-  grades, and the worst setup slack +36.4 ps at SS at 1.25 GHz and +116.9 ps
-  at 1.125 GHz.
+  block then takes 148.9 mW, and the static drop is 2.00% (14.0 mV) on VDD
+  and 2.16% (15.1 mV) on VSS, which leaves the chip 0.84 points of the 3%
+  (whole sign-off run of the 1250 configuration of release 1.3.1).
+- The worst setup slack of release 1.3.1 is +31.1 ps at SS at 1.25 GHz and
+  +119.1 ps at 1.125 GHz.
 
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 repairs the register port and two constraints of release 1.3
+and is a new layout of the same flow. The outline, pins, macro places and
+supply straps are those of 1.3 (``make check-pins``), and the views, netlist
+and parasitics are new.
+
+- After every management reset, the power-up reset included, software must
+  write ARG0, ARG1 and ARG2 before its first command. A CMD write before that
+  is refused with code 1 (*Grayling-MGT interface*, section Commands). A CMD
+  write that met a management reset may have run before it, so software
+  checks the table before it repeats that command.
+- The ID register still reads version 2, so software cannot tell 1.3.1 from
+  1.3 by it.
+- The views' functional constraints bound ``mgmt_rst_n`` to ``reg_ack``, and
+  their shift constraints time ``scan_en``.
 
 Known limitations
 -----------------

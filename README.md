@@ -13,7 +13,7 @@ three flop stages.
 ![Routed layout, cells by unit](doc/layout_routed.png)
 
 The picture is the routed layout at 0.800 ns that serves both speed grades
-(layout sources of commit `808b16f`, `make picture-units`), with the standard
+(release 1.3.1, layout sources of commit `0181c8e`, `make picture-units`), with the standard
 cells coloured by unit: the pass-through band and the intake, splice engine
 and register port in the north, the bank pairs with their channels and the
 head row across the middle, and the walkers, bank arbiters and lanes in the
@@ -22,108 +22,122 @@ repair buffers are grey.
 
 ## Status
 
-The design is **signed off** at release 1.3, at both speed grades. The 1.3
-layout is the 1.2 function (rtl/ unchanged since the merge at `e2e7d7b`)
-built at 0.800 ns, and one DEF, LEF and set of models serve both grades with
-the outline and pins of 1.2 (doc/spec.rst, section Speed grade 1250).
+Release 1.3.1 is release 1.3 with the register port repaired and two
+constraints corrected, laid out once more at 0.800 ns for both speed grades
+(layout sources of commit `0181c8e`). It is **not signed off**: both whole
+runs fail one item, which stands in signoff/pending as a conflict between a
+locked limit and the bound that the interface states. Everything else passes
+at both grades.
 
-- `make signoff SIGNOFF_FLAGS=--release` in a clean clone at commit `3aa73ff`,
-  placed inside the project's workspace so that the lock check compares the
-  locked copy, built the layout (DEF SHA-256 `de4e97b5`, the same as the
-  working build's) and its views, ran both configurations side by side and
-  gave:
+- The change. After a management reset, the power-up reset included, a CMD
+  write is refused (code 1) until ARG0, ARG1 and ARG2 have each been written
+  since the reset. Before it, a CMD write that the host held over the reset
+  ran on the arguments that the reset had cleared (doc/interface.rst, section
+  Commands). `mgmt_rst_n` to `reg_ack` is bounded instead of cut, and
+  `scan_en` is timed in shift mode. runs/register_port_repair.rst has the
+  fault, the runs and the figures.
+- `make signoff SIGNOFF_FLAGS=--record` in the working checkout at commit
+  `7c5834f`, with no uncommitted change, ran both configurations side by
+  side on one DEF (SHA-256 `22bef7c3`) in 77 minutes:
 
-      SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
-      SIGNOFF PASS grayling_mgt_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+      SIGNOFF FAIL grayling_mgt (not signed off): 28 passed; failed: sdc; not applicable: frozen, antenna, levels, faults, record
+      SIGNOFF FAIL grayling_mgt_1250 (not signed off): 28 passed; failed: sdc; not applicable: frozen, antenna, levels, faults, record
 
-  Lock passed (3 of 3), the rebuilt check found the five views equal to the
-  committed ones, and the record check all 26 figures of each run in
-  agreement with runs/signoff.csv. The routed-design gate, both clock reports,
-  the pin check against 1.2 and the own checks passed after them (exit 0).
-  The make took 39 minutes. Two earlier attempts in the same clone, with drc
-  draws running beside them, each lost the 1.125 GHz run to the machine's
-  memory limit (runs/grade_1250.rst, section Release run).
-- `.ci/run` in a clean clone, with the flow at 0.800 ns, passed its 17 steps
-  in 12 minutes at commit `f54d65b` with drc draws beside it, and in 12.0
-  minutes at `167cb84` alone on the machine (runs/ci.rst).
+  The sdc check fails one item, `set_max_delay: 2.688 (at most 0.888)` and
+  `2.6 (at most 0.8)`. The limit of one core period on every maximum delay
+  cannot hold the bound from `mgmt_rst_n` to `reg_ack`, because the timer
+  takes `reg_ack`'s 1.8 ns output budget off a bound to that port. A bound
+  of one core period would fail that path by about 1 ns, so we keep the bound
+  that leaves one core period inside the block and list the item as pending.
+  The routed-design gate, both clock reports, the pin check and the own
+  checks passed after the runs.
+- A clean clone at `7c5834f` inside the workspace rebuilt the layout with
+  `make gds views` in 20.5 minutes, to the same DEF and the same LEF,
+  Liberty and manifest. Its own sign-off runs were not made, and no
+  `--release` run was made, since a pending item fails the release bars.
 
-Figures are from the whole runs with `--record` at commit `c95cbf1` on the
-same layout, which the release run matched, unless the last column says
-otherwise.
+Figures are from the whole runs at `7c5834f` (runs/signoff.csv).
 
 | target (the specification's) | limit | 1250 grade, 0.800 ns | 1.125 GHz, 0.888 ns | run |
 |---|---|---|---|---|
 | hop latency, uncontended | at most 5 cycles | 5 cycles, 4.0 ns | 5 cycles, 4.44 ns | bench `test=latency` |
 | first-copy latency | at most 9 cycles | 8 cycles, 6.4 ns | 8 cycles, 7.1 ns | bench `test=latency` |
 | sustained rate | at least 0.95 of min(walkers/10, 4) | 4.000 copies a cycle, 5.0 x 10^9 replications/s | 4.000, 4.5 x 10^9 replications/s | bench `test=workload` |
-| setup, func SS / TT / FF | at least 0 | +36.4 / +167.8 / +223.7 ps | +116.9 / +220.8 / +276.7 ps | slack |
-| setup, shift SS | at least 0 | +4,807.5 ps | the same | slack |
-| hold, both modes, SS / TT / FF | at least 0, +5 ps kept for the chip | func +13.5 / +9.8 / +6.2 ps, shift +10.7 / +9.8 / +6.2 ps | the same | slack |
-| port registers from the mean arrival | 5% of the period | 34.3 ps (band 40.0 ps) | 34.3 ps (band 44.4 ps) | clocks |
-| static IR drop, VDD / VSS | at most 3% | 1.90% / 2.07% (macros at 2.0 and 1.12 mW) | 1.71% / 1.86% (1.8 and 1.0 mW) | ir |
-| power at the workload | | 148.80 mW (124.77 mW in the macros, an estimate) | 134.29 mW (112.62 mW) | power |
-| synthesized cells | ceiling 146,000 | 73,328 (73,237 logic cells counted) | the same | size |
-| cell area, utilization after routing | | 13,871.1 um2, 64.2% of the core | the same | placement |
-| outline, pins | die 304.02 x 152.01 um, pins of 1.2 | equal: 1,628 of 1,628 pins, 57.2% starting utilization | the same | goals, `make check-pins` |
-| hold buffers | against 1.1's 2,691 | 2,428 (696 on scan links, 177 on macro inputs) | the same | `make record-hold` |
-| SLVT share of instances | at most 32% | 18.87% of all, 22.17% of logic cells | the same | `make checks` |
+| setup, func SS / TT / FF | at least 0 | +31.1 / +177.4 / +238.6 ps | +119.1 / +236.4 / +291.6 ps | slack |
+| setup, shift SS | at least 0 | +4,778.0 ps | the same | slack |
+| hold, both modes, SS / TT / FF | at least 0, +5 ps kept for the chip | func +19.0 / +10.6 / +6.1 ps, shift +17.4 / +10.6 / +6.1 ps | the same | slack |
+| port registers from the mean | 5% of the period | 25.0 ps (band 40.0 ps) | 25.0 ps (band 44.4 ps) | clocks |
+| longest maximum delay | one core period | 2.6 ns (`mgmt_rst_n` to `reg_ack`), pending | 2.688 ns, pending | sdc |
+| static IR drop, VDD / VSS | at most 3% | 2.00% / 2.16% (macros at 2.0 and 1.12 mW) | 1.80% / 1.95% (1.8 and 1.0 mW) | ir |
+| power at the workload | | 148.94 mW (124.77 mW in the macros, an estimate) | 134.41 mW (112.61 mW) | power |
+| synthesized cells | ceiling 146,000 | 73,053 (72,955 logic cells counted) | the same | size |
+| cell area, utilization after routing | | 13,973.9 um2, 64.5% of the core | the same | placement |
+| outline, pins | die 304.02 x 152.01 um, pins of 1.2 | equal: 1,628 of 1,628 pins, 57.15% starting utilization | the same | goals, `make check-pins` |
+| hold buffers | | 4,102 (856 on scan links, 494 on macro inputs) | the same | `make record-hold` |
+| SLVT share of instances | at most 32% | 16.34% of all, 18.53% of logic cells | the same | `make checks` |
 | scan chains, pass-through | 16 within 5%; 3 stages on 576 bits | 16 of 1,070 to 1,071 flops; 3 on all 576 | the same | `make checks` |
-| clock gating | every ungated register listed | 76.5% behind a gate, 4,017 listed | the same | `make checks` |
-| mutants caught | 85% of 30, 70% of 20 | 90.0%, 80.0% | 90.0%, 80.0% | mutants |
-| line and branch coverage | at least 90% | 99.41%, 99.19% | the same | coverage |
+| mutants caught | 85% of 30, 70% of 20 | 90.0%, 85.0% | 90.0%, 85.0% | mutants |
+| line and branch coverage | at least 90% | 99.42%, 99.19% | the same | coverage |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond the stock classes in the default draw, LVS clean | the same | routing, drc, lvs |
 
-Release 1.3 beside the earlier releases (each column from its own release
+Release 1.3.1 beside the earlier releases (each column from its own release
 or whole sign-off run):
 
-| figure | 1.3 at 1.25 GHz | 1.3 at 1.125 GHz | 1.2 (layout of aa82284) | 1.1 (layout of 79901a3) | 1.0 (layout of 990292d) |
-|---|---|---|---|---|---|
-| core period | 0.800 ns | 0.888 ns | 0.888 ns | 0.888 ns | 0.888 ns |
-| hop, first copy | 4.0 ns, 6.4 ns | 4.44 ns, 7.1 ns | 4.44 ns, 7.1 ns | 4.44 ns, 7.1 ns | 4.44 ns, 7.1 ns |
-| replications per second | 5.0 x 10^9 | 4.5 x 10^9 | 4.5 x 10^9 | 4.5 x 10^9 | 4.5 x 10^9 |
-| setup, func SS | +36.4 ps | +116.9 ps | +39.8 ps | +57.8 ps | +38.4 ps |
-| hold, FF / SS | +6.2 / +13.5 ps | +6.2 / +13.5 ps | +6.4 / +15.7 ps | +6.1 / +14.3 ps | +6.1 / +26.6 ps |
-| hold buffers | 2,428 | 2,428 | 2,691 (the 1.1 layout) | 2,691 | 7,613 |
-| cell area | 13,871.1 um2 | 13,871.1 um2 | 13,867.1 um2 | 13,820.1 um2 | 14,041.9 um2 |
-| SLVT share of all instances | 18.87% | 18.87% | 12.49% | 12.39% | |
-| power at the workload | 148.80 mW | 134.29 mW | 134.29 mW | 134.27 mW | 134.886 mW |
-| IR drop VDD / VSS | 1.90% / 2.07% | 1.71% / 1.86% | 1.78% / 1.88% | 1.78% / 1.88% | 1.80% / 1.89% |
-| mutants, all / control | 90.0% / 80.0% | 90.0% / 80.0% | 90.0% / 80.0% | 93.3% / 80.0% | |
-| DRC windows read | 330 of 496 (12 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) | 218 of 496 |
-| CI time | 12 min | | 25.5 min | 27.3 min | 61 min |
+| figure | 1.3.1 at 1.25 GHz | 1.3.1 at 1.125 GHz | 1.3 at 1.25 GHz | 1.3 at 1.125 GHz | 1.2 (layout of aa82284) | 1.1 (layout of 79901a3) |
+|---|---|---|---|---|---|---|
+| sign-off | not signed off (sdc pending) | not signed off (sdc pending) | signed off | signed off | signed off | signed off |
+| setup, func SS | +31.1 ps | +119.1 ps | +36.4 ps | +116.9 ps | +39.8 ps | +57.8 ps |
+| hold, FF / SS | +6.1 / +19.0 ps | +6.1 / +19.0 ps | +6.2 / +13.5 ps | +6.2 / +13.5 ps | +6.4 / +15.7 ps | +6.1 / +14.3 ps |
+| hold buffers | 4,102 | 4,102 | 2,428 | 2,428 | 2,691 (the 1.1 layout) | 2,691 |
+| cell area | 13,973.9 um2 | 13,973.9 um2 | 13,871.1 um2 | 13,871.1 um2 | 13,867.1 um2 | 13,820.1 um2 |
+| power at the workload | 148.94 mW | 134.41 mW | 148.80 mW | 134.29 mW | 134.29 mW | 134.27 mW |
+| IR drop VDD / VSS | 2.00% / 2.16% | 1.80% / 1.95% | 1.90% / 2.07% | 1.71% / 1.86% | 1.78% / 1.88% | 1.78% / 1.88% |
+| DRC windows read | 100 of 496 (1 draw) | the same GDS | 330 of 496 (12 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) |
 
-RTL: no change. The timing plan (doc/spec.rst, section Timing plan at
-0.800 ns) found every class of ends closing at 0.800 ns in a placed trial,
-and the layout confirmed it, so the hop stays at 5 cycles and the first copy
-at 8. The flow changed in three places: the scan reorder follows inverters,
-the core is held at 547 rows, and port capture registers aim 15 ps ahead of
-the mean and at most 25 ps ahead (runs/grade_1250.rst). At 0.800 ns the bench's
-management clock is five core periods, so the 1250 runs see one phase
-between the clocks, and the 1.125 GHz runs keep the phase walk.
+Closed for 1.3.1 at both grades: the repair and its test (the locked
+bench's handshake run), function, latency and rate, setup and hold in both
+modes at every corner with 6 ps of hold kept for the chip, `scan_en` timed in
+shift mode, the port register band, electrical, clocks, routing, LVS, static
+IR drop, power, the outline and pins of 1.2, scan chains, the pass-through,
+the SLVT share, clock gating, equivalence, crossings, coverage, mutants and
+the views.
 
-Closed for 1.3 at both grades: function, latency and rate, setup and hold
-in both modes at every corner with 6 ps of hold kept for the chip, the
-port register band, electrical, clocks, routing, LVS, static IR drop at the
-grade's macro power, power, the outline and pins of 1.2, scan chains, the
-pass-through, the SLVT share, clock gating, equivalence, coverage, mutants,
-the views and CI time.
+Open for 1.3.1:
 
-Open for 1.3:
-
-- The sampled DRC on the 1.3 GDS read 330 of the 496 windows in twelve
-  draws (the whole run's and seeds 2 to 12), the most that the plan allows,
-  all with 0 markers beyond the stock classes. The 166 windows never read,
-  116 of them more than half over the macros and 50 elsewhere, are listed in
-  runs/drc_windows.rst.
-- The worst port register sits 34.3 ps from the mean against the 40.0 ps
-  band at 1.25 GHz. The planned floor does not reach it, because the tree
-  builder puts its leaf early.
-- Hold at FF keeps 1.2 ps beyond the +5 ps for the chip.
-- The two whole runs side by side need most of the machine's 48 GB. Beside
-  other jobs the 1.125 GHz run was stopped twice by the memory limit, so
+- The sdc item above, pending at both grades. The bound from `mgmt_rst_n`
+  to `reg_ack` is 2.688 ns (2.6 ns at 1.25 GHz) against the limit of one core
+  period on maximum delays, which was written for crossings and asynchronous
+  inputs into registers.
+- The layout takes 4,102 hold buffers against 1.3's 2,428, more in every
+  class. The one flow difference is the shift scenes, which now time every
+  capture path, and we have not yet traced which repairs they called for.
+- The sampled DRC read only the whole runs' default draw of 100 windows; no
+  further seeds were drawn on the 1.3.1 GDS.
+- No `make signoff` in a clean clone, and no release run.
+- The worst port register sits 25.0 ps from the mean against the 40.0 ps
+  band at 1.25 GHz, and hold at FF keeps 1.1 ps beyond the +5 ps for the
+  chip.
+- The two whole runs side by side need most of the machine's 48 GB, so
   `make signoff` wants the machine to itself.
 - The models, the `pt_in` delay cells and the errors run at 16 walkers stand
   as in 1.1 (section Release 1.1).
+
+### Previous release, 1.3
+
+Release 1.3 was **signed off** at both speed grades: `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone at commit `3aa73ff`, inside the
+workspace, built the layout (DEF SHA-256 `de4e97b5`) and its views and gave
+SIGNOFF PASS for grayling_mgt and grayling_mgt_1250 (30 passed each; not
+applicable: frozen, antenna, levels, faults) in 39 minutes. `.ci/run` passed
+in 12.0 minutes at `167cb84`. Its layout was the 1.2 function built at
+0.800 ns with three flow changes (the scan reorder follows inverters, the
+core is held at 547 rows, port capture registers aim 15 ps ahead of the
+mean), and its figures stand in the table above and in runs/grade_1250.rst.
+Its open items were 166 of 496 DRC windows never read in twelve draws
+(runs/drc_windows_1_3.rst), the worst port register 34.3 ps from the mean
+against 40.0 ps at 1.25 GHz, hold at FF 1.2 ps beyond the +5 ps for the
+chip, and the memory of side-by-side runs. It also had the register port
+fault and the two constraint faults that 1.3.1 repairs.
 
 ### Previous release, 1.2
 
@@ -218,19 +232,26 @@ commit with the command below.
 
 | release | commit | command | configuration |
 |---|---|---|---|
+| 1.3.1 (not signed off) | the commit that adds signoff/pending (layout sources of `0181c8e`) | `make signoff` (SIGNOFF OPEN with the sdc item pending) | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
 | 1.3 | `3aa73ff` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
 | 1.2 | `10822ed` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_counter_clear.toml (the 1.1 layout, then the ECO on it) |
 | 1.1 | `e1ca787` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
 | 1.0 | `55c3dc1` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
 
-The locked copy of the project's bench and limits now holds the 1.2 bench
-(tb/, and tests/cases with the counter_clear run) and the limits of the 1250
-grade. None of these commits has both in that form, so at each of them the
-lock check fails inside the project's workspace, and outside it, where no
+The locked copy of the project's bench and limits now holds the bench of
+1.3.1 (the held CMD writes in the handshake run) and the limits of the 1250
+grade. None of the signed-off commits has both in that form, so at each of
+them the lock check fails inside the project's workspace, and outside it, where no
 locked copy is found, it reports lock as not applicable. Each release's lock
 was judged in its own runs: the release runs of 1.0 (at `077024b`) and 1.1
 (at `e1ca787`) passed it, and for 1.2, whose release run stood outside the
-workspace, it passed in the whole sign-off run at `77811f4`.
+workspace, it passed in the whole sign-off run at `77811f4`. The release run
+of 1.3 (at `3aa73ff`) passed it with the bench of that time.
+
+The functional ECO rules of release 1.2 (eco/eco.mk, tools/eco.mk and the
+flow's eco_patch, eco_cone, eco_design, eco_except and eco_windows scripts)
+stay in the tree outside the build and CI, and run at commit `10822ed`. The
+flow's own ECO stage (flow/eco.tcl) is part of every layout.
 
 ## Release 1.2
 
@@ -360,7 +381,7 @@ run `make signoff SIGNOFF_FLAGS=--release`; its README gives its figures.
 | eco/ | the make rules of a functional ECO's stages; an ECO keeps its patches, points, start hash and configuration in eco/NAME (release 1.2's stand at commit `10822ed`) |
 | doc/ | specification, interface, design review and integration notes, and the macro map and pin table generated from the layout |
 | runs/ | the run table (runs/runs.csv), a record of each run that decided something, and the pictures of the runs |
-| views/ | the committed hand-off LEF and Liberty models of the 0.800 ns layout (release 1.3), and the manifest of the other views, with the functional SDC of each grade; views/counter_clear holds those of release 1.2, the pin reference of later layouts |
+| views/ | the committed hand-off LEF and Liberty models of the 0.800 ns layout (release 1.3.1), and the manifest of the other views, with the functional SDC of each grade; views/counter_clear holds those of release 1.2, the pin reference of later layouts |
 
 ## Building and testing
 
