@@ -163,6 +163,8 @@ Not run
 
 .. include:: signoff_paths.rst
 
+.. include:: signoff_timing.rst
+
 .. include:: hold_census.rst
 
 .. include:: power_split.rst
