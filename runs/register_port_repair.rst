@@ -147,7 +147,10 @@ Hold buffers
 
 The layout took 4,102 hold buffers against 1.3's 2,428, more in every class
 (scan links 856 against 696, macro inputs 494 against 177, functional 2,722
-against 1,545). Cell area grew 0.7% and power 0.1 mW. The flow differs from
+against 1,545). Cell area grew 0.7% and power 0.1 mW. The hold repair at
+global route found 3,525 failing ends and inserted 3,440 buffers in the first
+repair layout, and 3,689 and 3,432 in the second, the worst end a walker's
+scan input at -67.6 ps. The flow differs from
 1.3 in its shift scenes, which now time every capture path, but we have not
 traced which repairs those scenes called for, so the cause is open.
 

@@ -111,6 +111,9 @@ Open for 1.3.1:
 - The layout takes 4,102 hold buffers against 1.3's 2,428, more in every
   class. The one flow difference is the shift scenes, which now time every
   capture path, and we have not yet traced which repairs they called for.
+- A comment in flow/global_route.tcl still says that the scan enable is held
+  constant in both modes. The file is a layout source, so the comment is
+  corrected with the next layout change.
 - The sampled DRC read only the whole runs' default draw of 100 windows; no
   further seeds were drawn on the 1.3.1 GDS.
 - No `make signoff` in a clean clone, and no release run.
