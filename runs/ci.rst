@@ -161,3 +161,19 @@ clone with an empty home, alone on the machine, passed again::
     ci: 17 passed, 0 failed
 
 It took 722 s (12.0 minutes), and its layout wrote the same ``final.def``.
+
+Release 1.3.1
+-------------
+
+At commit dd8538e ``.ci/run`` in a clean clone with an empty home passed::
+
+    ci: 17 passed, 0 failed
+
+It took 33.7 minutes, with three drc draws and a sign-off run of the sdc
+check beside it, and its layout wrote the same ``final.def`` (SHA-256
+``22bef7c3``) as the working build. The flow itself now takes about 16
+minutes alone, because the shift scenes time every capture path. The first
+attempt, one commit earlier, failed at the early sign-off of the placed
+design: its sdc check read the bound from ``mgmt_rst_n`` to ``reg_ack`` as a
+failure, because an early run reads only pending rows named ``early/``. The
+row was added and the second attempt passed.

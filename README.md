@@ -55,6 +55,9 @@ at both grades.
   `make gds views` in 20.5 minutes, to the same DEF and the same LEF,
   Liberty and manifest. Its own sign-off runs were not made, and no
   `--release` run was made, since a pending item fails the release bars.
+- `.ci/run` in a clean clone at commit `dd8538e` passed its 17 steps in 33.7
+  minutes, with three drc draws beside it, and rebuilt the same DEF
+  (runs/ci.rst).
 
 Figures are from the whole runs at `7c5834f` (runs/signoff.csv).
 
