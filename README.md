@@ -177,7 +177,7 @@ Release 1.2 was **signed off** as follows.
   passed in 25.5 minutes (18 steps), and in 33.1 minutes at `aa82284` with a
   whole sign-off run beside it (runs/ci.rst).
 
-`signoff/pending` is empty. Figures are from the whole sign-off run of the
+At release 1.2 `signoff/pending` was empty. Figures are from the whole sign-off run of the
 ECO with `--record` at commit 77811f4 (the layout of aa82284) unless the last
 column says otherwise; runs/signoff.csv holds them, and the release run gave
 the same.
@@ -238,7 +238,7 @@ commit with the command below.
 
 | release | commit | command | configuration |
 |---|---|---|---|
-| 1.3.1 (not signed off) | the commit that adds signoff/pending (layout sources of `0181c8e`) | `make signoff` (SIGNOFF OPEN with the sdc item pending) | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
+| 1.3.1 (not signed off) | `dd8538e` or later (layout sources of `0181c8e`), with both pending rows | `make signoff` (the sdc item stands pending) | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
 | 1.3 | `3aa73ff` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
 | 1.2 | `10822ed` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_counter_clear.toml (the 1.1 layout, then the ECO on it) |
 | 1.1 | `e1ca787` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
