@@ -140,7 +140,12 @@ cells and 64.5% utilization after routing. The SLVT share is 16.34% of all
 instances (18.53% of logic cells). Coverage is 99.42% of lines and 99.19% of
 branches. The hop is 5 cycles, the first copy 8 and the rate 4 copies a
 cycle. The drc check read its default draw of 100 windows with 0 markers
-beyond the stock classes, and no further seeds were drawn.
+beyond the stock classes. Three runs of the drc check alone
+(``signoff run signoff/grayling_mgt.toml -j 1 --only drc --seed N``, seeds 2
+to 4, each with its own ``--out``) ran side by side in 101 to 106 minutes,
+beside CI, and all passed with 0 markers beyond the stock classes. The four
+draws read 249 of the 496 windows, and 247 were never read: 136 of the 150
+windows that lie more than half over the macros and 111 of the other 346.
 
 Hold buffers
 ------------
@@ -159,7 +164,7 @@ Not run
 
 - No sign-off runs in the clean clone, and no ``--release`` run, which a
   pending item fails.
-- No drc seeds beyond the whole runs' default draw.
+- Drc draws beyond seed 4, so 247 windows stay unread.
 - The hold buffer increase above is not traced.
 
 .. include:: signoff_paths_1250.rst
@@ -171,3 +176,5 @@ Not run
 .. include:: hold_census.rst
 
 .. include:: power_split.rst
+
+.. include:: drc_windows.rst

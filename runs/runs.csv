@@ -56,3 +56,4 @@ repair_trial,2026-12-23,3f1cbe9,final,0.0381,0.000,0.0065,,0,,73122,first layout
 layout_1_3_1,2026-12-23,0181c8e,sign-off,0.0311,0.000,0.0061,0,0,13974,73053,whole sign-off of both grades with --record at 7c5834f: SIGNOFF FAIL on sdc alone (set_max_delay 2.688/2.6 ns from mgmt_rst_n to reg_ack over the one-period limit; now pending); +31.1 ps SS at 1250 and +119.1 ps at 1125; 4102 hold buffers; see Register port repair (Sign-off)
 clone_1_3_1,2026-12-23,7c5834f,final,0.0283,0.000,0.0060,,0,,,make gds views in a clean clone: same final.def (22bef7c3) and the same LEF, Liberty and manifest in 20.5 min
 ci_1_3_1,2026-12-23,dd8538e,ci,0.0311,0.000,0.0061,,,,,.ci/run in a clean clone with three drc draws and an sdc run beside it: 17 passed in 33.7 min; same final.def; the attempt one commit earlier failed the early sign-off on the sdc item (no early/ pending row); see CI time (Release 1.3.1)
+drc_seeds_1_3_1,2026-12-23,1165324,sign-off,,,,,0,,,drc with --seed 2 to 4 on the 1.3.1 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw 249 of 496 windows read in four draws; see Register port repair (Sign-off)

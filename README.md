@@ -95,7 +95,7 @@ or whole sign-off run):
 | cell area | 13,973.9 um2 | 13,973.9 um2 | 13,871.1 um2 | 13,871.1 um2 | 13,867.1 um2 | 13,820.1 um2 |
 | power at the workload | 148.94 mW | 134.41 mW | 148.80 mW | 134.29 mW | 134.29 mW | 134.27 mW |
 | IR drop VDD / VSS | 2.00% / 2.16% | 1.80% / 1.95% | 1.90% / 2.07% | 1.71% / 1.86% | 1.78% / 1.88% | 1.78% / 1.88% |
-| DRC windows read | 100 of 496 (1 draw) | the same GDS | 330 of 496 (12 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) |
+| DRC windows read | 249 of 496 (4 draws) | the same GDS | 330 of 496 (12 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) |
 
 Closed for 1.3.1 at both grades: the repair and its test (the locked
 bench's handshake run), function, latency and rate, setup and hold in both
@@ -117,8 +117,10 @@ Open for 1.3.1:
 - A comment in flow/global_route.tcl still says that the scan enable is held
   constant in both modes. The file is a layout source, so the comment is
   corrected with the next layout change.
-- The sampled DRC read only the whole runs' default draw of 100 windows; no
-  further seeds were drawn on the 1.3.1 GDS.
+- The sampled DRC on the 1.3.1 GDS read 249 of the 496 windows in four
+  draws (the whole run's and seeds 2 to 4), all with 0 markers beyond the
+  stock classes. The 247 windows never read, 136 of them more than half over
+  the macros and 111 elsewhere, are listed in runs/drc_windows.rst.
 - No `make signoff` in a clean clone, and no release run.
 - The worst port register sits 25.0 ps from the mean against the 40.0 ps
   band at 1.25 GHz, and hold at FF keeps 1.1 ps beyond the +5 ps for the
