@@ -115,7 +115,8 @@ crossings and the asynchronous inputs. The new bound from ``mgmt_rst_n`` to
 ``reg_ack`` exceeds it by the 1.8 ns output budget that the timer takes off a
 bound to that port. A bound of one core period would leave -1 ns for the
 path, so no bound fits both the limit and the path. We keep the bound and
-list the item in signoff/pending. Every other check passed, and the
+list the item in signoff/pending. A run of the sdc check alone with the row
+(1250 configuration) reads the item as open. Every other check passed, and the
 routed-design gate, both clock reports, the pin check and the own checks
 passed after the runs.
 
