@@ -57,6 +57,8 @@ set_keep_hierarchy -all -across
 
 # CONSTRAINTS
 
+# The constraints set their bounds on mapped cells only where this is unset
+set before_mapping 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
