@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 estimate_parasitics -global_routing
-# The scan enable is held constant in both modes, so its tree would get no slew repair. Its case
-# analysis is lifted for the repair and comes back with the constraints.
+# The functional mode holds the scan enable at 0, where its tree would get no slew repair. Its case
+# analysis is lifted in both modes for the repair and comes back with the constraints.
 foreach mode {shift func} {
   set_mode $mode
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
