@@ -477,8 +477,11 @@ or timing on a routed layout.
      - ``mgmt_rst_n`` to ``reg_ack`` was a full false path, so no mode,
        corner or view timed it.
      - minor
-     - A bound of one core period inside the block at each grade.
-     - slack and constrained checks of both configurations
+     - ``mgmt_rst_n`` is bounded to one core period at each grade at the
+       input of the gate that drives ``reg_ack``. The gate and the port
+       buffer lie on the acknowledge register's output path, which keeps the
+       1.8 ns budget.
+     - sdc, slack and constrained checks of both configurations
    * - A3
      - Case analysis held ``scan_en`` constant in both modes, so its paths to
        the scan flops, clock gates and SRAM enables were timed nowhere.

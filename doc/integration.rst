@@ -293,9 +293,11 @@ Clocks and resets
   at least 4 ``mgmt_clk`` cycles. At power-up both must be low together for at
   least 8 ``mgmt_clk`` cycles, because only that resets the lane credits.
 - ``desc_ready`` falls directly with ``rst_n`` and ``reg_ack`` directly with
-  ``mgmt_rst_n``. These are asynchronous paths through the block, bounded
-  inside it to the core period less the ``desc_ready`` budget and to one core
-  period.
+  ``mgmt_rst_n``. These are asynchronous paths through the block. ``rst_n``
+  reaches ``desc_ready`` within the core period less its budget.
+  ``mgmt_rst_n`` reaches the input of the gate that drives ``reg_ack`` within
+  one core period, and that gate and the port buffer follow it on the
+  acknowledge register's output path, which is timed with the 1.8 ns budget.
 - Either reset may be asserted alone at any time. The block keeps its lane
   credits through a reset of one domain, so the egress queue manager must keep
   its credit state then too, and reset it only together with both resets of
@@ -439,8 +441,10 @@ and parasitics are new.
   checks the table before it repeats that command.
 - The ID register still reads version 2, so software cannot tell 1.3.1 from
   1.3 by it.
-- The views' functional constraints bound ``mgmt_rst_n`` to ``reg_ack``, and
-  their shift constraints time ``scan_en``.
+- The views' functional constraints bound ``mgmt_rst_n`` at the input of
+  ``reg_ack``'s gate. They find that pin on the netlist with ``get_fanout``
+  and ``get_fanin`` and stop with an error unless they find exactly one. Their
+  shift constraints time ``scan_en``.
 
 Known limitations
 -----------------

@@ -163,8 +163,10 @@ a 100 MHz shift clock and all ports, ``scan_en`` included, have 3.0 ns. The
 reset pins are bounded by a maximum delay of one core period (0.888 ns) to the
 flops they reach. They also reach ``desc_ready`` and ``reg_ack`` directly (see
 Resets). Inside the block ``rst_n`` reaches ``desc_ready`` within the period
-less the output's budget, and ``mgmt_rst_n`` reaches ``reg_ack`` within one
-core period.
+less the output's budget. ``mgmt_rst_n`` reaches the input of the gate that
+drives ``reg_ack`` within one core period. That gate and the port buffer
+follow it on the acknowledge register's own output path, which is timed with
+the 1.8 ns budget.
 
 All inputs are sampled at rising edges of their clock. All outputs come
 straight from registers, except ``desc_ready`` and ``reg_ack``, which are
