@@ -168,14 +168,14 @@ Not run
 - Drc draws beyond seed 4, so 247 windows stay unread.
 - The hold buffer increase above is not traced.
 
-.. include:: signoff_paths_1250.rst
+.. include:: signoff_paths_1250_1_3_1.rst
 
-.. include:: signoff_paths.rst
+.. include:: signoff_paths_1_3_1.rst
 
-.. include:: signoff_timing.rst
+.. include:: signoff_timing_1_3_1.rst
 
-.. include:: hold_census.rst
+.. include:: hold_census_1_3_1.rst
 
-.. include:: power_split.rst
+.. include:: power_split_1_3_1.rst
 
-.. include:: drc_windows.rst
+.. include:: drc_windows_1_3_1.rst
