@@ -149,7 +149,7 @@ Clocks and resets
   ports meet the budgets above against that delay. The clock report of the
   final layout with its extracted parasitics (``make check-clocks
   CLOCK_REPORT_DB=build/layout/final.odb
-  CLOCK_REPORT_SPEF=build/layout/final.spef``, layout of commit 0181c8e)
+  CLOCK_REPORT_SPEF=build/layout/final.spef``, layout of commit 0727f12)
   gives:
 
   .. list-table::
@@ -160,25 +160,25 @@ Clocks and resets
        - spread over all registers
        - port registers from the mean
      * - ``clk`` SS
-       - 270.1 ps
-       - 245.0 to 303.0 ps
-       - within 25.1 ps
+       - 273.3 ps
+       - 253.2 to 307.9 ps
+       - within 25.6 ps
      * - ``clk`` TT
-       - 199.7 ps
-       - 179.1 to 228.4 ps
-       - within 17.8 ps
+       - 201.7 ps
+       - 183.9 to 228.8 ps
+       - within 19.9 ps
      * - ``clk`` FF
-       - 160.8 ps
-       - 140.0 to 188.3 ps
-       - within 14.7 ps
+       - 162.2 ps
+       - 144.4 to 185.1 ps
+       - within 16.8 ps
      * - ``mgmt_clk`` SS
-       - 277.4 ps
-       - 276.0 to 279.8 ps
-       - within 2.4 ps
+       - 277.5 ps
+       - 276.2 to 279.2 ps
+       - within 1.7 ps
      * - ``mgmt_clk`` FF
-       - 162.3 ps
-       - 161.0 to 164.4 ps
-       - within 2.0 ps
+       - 162.0 ps
+       - 159.6 to 163.5 ps
+       - within 1.8 ps
 
 - We clock each macro pair ahead of its registers on purpose (specification,
   section Clock trees). The same report gives each pair's clock arrival beside
@@ -197,92 +197,92 @@ Clocks and resets
        - FF writers
        - FF readers
      * - bank 0
-       - 214.3 to 214.9 ps
-       - 268.7 ps
-       - 269.8 ps
-       - 126.9 to 127.5 ps
-       - 159.0 ps
-       - 155.8 ps
+       - 212.6 to 213.6 ps
+       - 297.5 ps
+       - 295.0 ps
+       - 128.8 to 129.6 ps
+       - 175.9 ps
+       - 176.2 ps
      * - bank 1
-       - 231.3 to 232.0 ps
-       - 270.6 to 270.7 ps
-       - 277.2 ps
-       - 140.3 to 140.9 ps
-       - 160.1 to 160.2 ps
-       - 167.5 ps
+       - 244.2 to 244.9 ps
+       - 267.3 ps
+       - 273.9 ps
+       - 143.2 to 143.8 ps
+       - 155.6 ps
+       - 159.3 ps
      * - bank 2
-       - 219.4 to 220.0 ps
-       - 257.7 ps
-       - 277.8 ps
-       - 132.2 to 132.7 ps
-       - 153.8 ps
-       - 167.3 ps
+       - 216.1 to 217.0 ps
+       - 274.5 ps
+       - 265.7 ps
+       - 132.1 to 132.9 ps
+       - 165.3 ps
+       - 159.2 ps
      * - bank 3
-       - 230.3 to 231.3 ps
-       - 258.2 ps
-       - 265.0 ps
-       - 136.6 to 137.5 ps
-       - 152.9 ps
-       - 158.4 ps
+       - 217.0 to 218.0 ps
+       - 269.6 ps
+       - 287.2 ps
+       - 126.2 to 127.1 ps
+       - 159.2 ps
+       - 168.7 ps
      * - bank 4
-       - 240.0 to 240.7 ps
-       - 268.9 ps
-       - 266.7 ps
-       - 142.1 to 142.7 ps
-       - 156.4 ps
-       - 155.1 ps
+       - 211.5 to 212.2 ps
+       - 267.8 ps
+       - 275.0 ps
+       - 126.2 to 126.9 ps
+       - 157.7 ps
+       - 161.5 ps
      * - bank 5
-       - 241.9 to 243.0 ps
-       - 267.1 ps
-       - 268.3 ps
-       - 145.4 to 146.3 ps
-       - 159.0 ps
-       - 160.7 ps
+       - 241.1 to 242.1 ps
+       - 265.4 ps
+       - 263.1 ps
+       - 144.7 to 145.6 ps
+       - 157.6 ps
+       - 156.6 ps
      * - bank 6
-       - 225.6 to 226.6 ps
+       - 222.2 to 223.2 ps
+       - 266.6 ps
        - 264.0 ps
-       - 266.1 ps
-       - 140.4 to 141.2 ps
-       - 156.4 ps
-       - 159.1 ps
+       - 136.1 to 137.0 ps
+       - 155.5 ps
+       - 156.0 ps
      * - bank 7
-       - 235.0 to 236.1 ps
-       - 269.8 ps
-       - 261.7 ps
-       - 144.3 to 145.2 ps
-       - 162.7 ps
-       - 156.3 ps
+       - 229.0 to 230.0 ps
+       - 283.5 ps
+       - 266.1 ps
+       - 142.1 to 143.0 ps
+       - 175.5 ps
+       - 158.9 ps
      * - heads 0 and 1
-       - 221.0 to 221.9 ps
-       - 268.1 ps
-       - 272.4 ps
-       - 127.7 to 128.5 ps
-       - 156.7 ps
-       - 153.3 ps
+       - 245.5 to 246.4 ps
+       - 273.3 ps
+       - 270.1 ps
+       - 144.8 to 145.6 ps
+       - 159.4 ps
+       - 156.0 ps
      * - heads 2 and 3
-       - 220.0 to 220.9 ps
-       - 268.1 ps
-       - 272.4 ps
-       - 131.6 to 132.5 ps
-       - 156.7 ps
-       - 153.3 ps
+       - 217.0 to 218.0 ps
+       - 273.3 ps
+       - 270.1 ps
+       - 126.4 to 127.3 ps
+       - 159.4 ps
+       - 156.0 ps
      * - heads 4 and 5
-       - 215.1 to 216.0 ps
-       - 268.1 ps
-       - 272.4 ps
-       - 121.7 to 122.4 ps
-       - 156.7 ps
-       - 153.3 ps
+       - 219.0 to 219.8 ps
+       - 273.3 ps
+       - 270.1 ps
+       - 128.4 to 129.3 ps
+       - 159.4 ps
+       - 156.0 ps
      * - heads 6 and 7
-       - 224.1 to 225.0 ps
-       - 268.1 ps
-       - 272.4 ps
-       - 130.7 to 131.5 ps
-       - 156.7 ps
-       - 153.3 ps
+       - 209.3 to 210.2 ps
+       - 273.3 ps
+       - 270.1 ps
+       - 124.5 to 125.3 ps
+       - 159.4 ps
+       - 156.0 ps
 
 - The block keeps at least 6 ps of hold slack at SS and FF in both modes
-  (+6.1 ps at FF and +19.0 ps at SS in the whole sign-off runs of release
+  (+6.4 ps at FF and +13.8 ps at SS in the whole sign-off runs of release
   1.3.1 at both grades). A flat timing of the chip reads hold inside a block 4 to 6 ps
   worse than the block alone, so that margin is for the chip's flat timing
   and must not be spent on the block's own paths.
@@ -344,11 +344,11 @@ Power
   pad that feeds every M9 strap of its rail under it. A chip whose bumps
   stand elsewhere must analyse the block again with its own.
 - At the workload's activity at 1.125 GHz, with 1.8 mW added per entry macro
-  and 1.0 mW per head macro, the static drop is 1.80% (12.6 mV) on VDD and
-  1.95% (13.6 mV) on VSS (whole sign-off run of release 1.3.1). The limit of
+  and 1.0 mW per head macro, the static drop is 1.97% (13.8 mV) on VDD and
+  1.86% (13.0 mV) on VSS (whole sign-off run of release 1.3.1). The limit of
   3% per rail is shared between the levels, because their drops add, and the
   chip must budget its own drop (bumps, package and grid down to the block's
-  M9) in the 1.05 to 1.2 points left.
+  M9) in the 1.03 to 1.14 points left.
 - Macro power enters the power figure as the kit's typical Liberty figure
   (75.8 mW) with the specification's full-load figure (16 x 1.8 mW and
   8 x 1.0 mW, 36.8 mW in all) added, 112.6 mW of the block's 134.4 mW at the
@@ -419,11 +419,11 @@ parasitics are new, and the chip must take them for either grade.
   SET_CREDITS (*Grayling-MGT interface*, section Commands).
 - The macros draw more at the faster clock (2.0 mW per entry macro and
   1.12 mW per head macro at full load, 41.0 mW in all). At the workload the
-  block then takes 148.9 mW, and the static drop is 2.00% (14.0 mV) on VDD
-  and 2.16% (15.1 mV) on VSS, which leaves the chip 0.84 points of the 3%
+  block then takes 149.0 mW, and the static drop is 2.19% (15.3 mV) on VDD
+  and 2.06% (14.4 mV) on VSS, which leaves the chip 0.81 points of the 3%
   (whole sign-off run of the 1250 configuration of release 1.3.1).
-- The worst setup slack of release 1.3.1 is +31.1 ps at SS at 1.25 GHz and
-  +119.1 ps at 1.125 GHz.
+- The worst setup slack of release 1.3.1 is +35.5 ps at SS at 1.25 GHz and
+  +122.5 ps at 1.125 GHz.
 
 
 Release 1.3.1

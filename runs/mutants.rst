@@ -100,3 +100,9 @@ read-in-flight survivor (the inverted ``request_inflight & ~capture``) is not
 among them. The repair adds mutation sites to the register port and the
 control numbers moved by one, so we have not checked whether the draw still
 holds that mutant.
+
+The whole sign-off runs of both grades at commit c57a101 (layout of
+0727f12, the same RTL) drew the same 50 mutants and gave the same verdicts,
+27 of 30 and 17 of 20 caught, with the same six survivors. One control
+mutant was caught by ``test=random1`` there and by ``test=random2`` in the
+runs at 7c5834f.

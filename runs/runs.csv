@@ -57,3 +57,4 @@ layout_1_3_1,2026-12-23,0181c8e,sign-off,0.0311,0.000,0.0061,0,0,13974,73053,who
 clone_1_3_1,2026-12-23,7c5834f,final,0.0283,0.000,0.0060,,0,,,make gds views in a clean clone: same final.def (22bef7c3) and the same LEF, Liberty and manifest in 20.5 min
 ci_1_3_1,2026-12-23,dd8538e,ci,0.0311,0.000,0.0061,,,,,.ci/run in a clean clone with three drc draws and an sdc run beside it: 17 passed in 33.7 min; same final.def; the attempt one commit earlier failed the early sign-off on the sdc item (no early/ pending row); see CI time (Release 1.3.1)
 drc_seeds_1_3_1,2026-12-23,1165324,sign-off,,,,,0,,,drc with --seed 2 to 4 on the 1.3.1 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw 249 of 496 windows read in four draws; see Register port repair (Sign-off)
+layout_1_3_1_bound,2026-12-23,0727f12,sign-off,0.0355,0.000,0.0064,0,0,14036,73458,whole sign-off of both grades with --record at c57a101: SIGNOFF PASS for both (29 passed each); mgmt_rst_n bounded to one core period at the reg_ack gate input in place of the 2.688/2.6 ns bound to the port; +35.5 ps SS at 1250 and +122.5 ps at 1125; 3184 hold buffers; see Reset-to-acknowledge bound
