@@ -148,6 +148,34 @@ SLVT share is 18.34% of all instances (20.88% of logic cells). Coverage is
 and the rate 4 copies a cycle. The drc check read its default draw of 100
 windows with 0 markers beyond the stock classes.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit bb1c0b2,
+inside the workspace, rebuilt the layout to the same ``final.def`` (SHA-256
+``263ecd07``) and its views. The 1250 run passed:
+
+::
+
+    SIGNOFF PASS grayling_mgt_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The grayling_mgt run beside it was killed by the kernel's out-of-memory
+handler while its bench ran, because two drc draws (seeds 2 and 3) and an
+early sign-off run of the placed design stood beside the release runs. We
+stopped the drc draws and ran the same command line again in the clone
+(``signoff run signoff/grayling_mgt.toml -j 6 --release``) beside the 1250
+run. It passed in 59 minutes, with lock 3 of 3, rebuilt 5 of 5 and record 26
+of 26:
+
+::
+
+    SIGNOFF PASS grayling_mgt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The make's routed-design gate, clock reports, pin check and own checks
+passed. The make itself ended with an error, since it counted the killed
+run. The early sign-off of the placed design passed with signoff/pending
+empty (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3, 8 minutes).
+
 Hold buffers
 ------------
 
@@ -163,6 +191,9 @@ Not run
 - The synthesis variants above were synthesised only. None was laid out
   but the one we took.
 - The query was seen to fail on one spoiled netlist, not on others.
+- The drc draws with seeds 2 and 3 were stopped, so only the default draw
+  (100 of 496 windows) was read on this GDS.
+- ``.ci/run`` in a clean clone was not run at this layout.
 
 .. include:: signoff_paths_1250.rst
 

@@ -58,3 +58,4 @@ clone_1_3_1,2026-12-23,7c5834f,final,0.0283,0.000,0.0060,,0,,,make gds views in 
 ci_1_3_1,2026-12-23,dd8538e,ci,0.0311,0.000,0.0061,,,,,.ci/run in a clean clone with three drc draws and an sdc run beside it: 17 passed in 33.7 min; same final.def; the attempt one commit earlier failed the early sign-off on the sdc item (no early/ pending row); see CI time (Release 1.3.1)
 drc_seeds_1_3_1,2026-12-23,1165324,sign-off,,,,,0,,,drc with --seed 2 to 4 on the 1.3.1 GDS: all PASS with 0 markers beyond the stock classes; with the whole run's draw 249 of 496 windows read in four draws; see Register port repair (Sign-off)
 layout_1_3_1_bound,2026-12-23,0727f12,sign-off,0.0355,0.000,0.0064,0,0,14036,73458,whole sign-off of both grades with --record at c57a101: SIGNOFF PASS for both (29 passed each); mgmt_rst_n bounded to one core period at the reg_ack gate input in place of the 2.688/2.6 ns bound to the port; +35.5 ps SS at 1250 and +122.5 ps at 1125; 3184 hold buffers; see Reset-to-acknowledge bound
+release_1_3_1,2026-12-23,bb1c0b2,sign-off,0.0355,0.000,0.0064,0,0,14036,73458,"make signoff SIGNOFF_FLAGS=--release in a clean clone: same final.def (263ecd07); grayling_mgt_1250 SIGNOFF PASS (30 passed); grayling_mgt killed by the memory limit with drc draws beside it, run again with the same command: SIGNOFF PASS (30 passed); see Reset-to-acknowledge bound (Release run)"

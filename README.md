@@ -13,7 +13,7 @@ three flop stages.
 ![Routed layout, cells by unit](doc/layout_routed.png)
 
 The picture is the routed layout at 0.800 ns that serves both speed grades
-(release 1.3.1, layout sources of commit `0181c8e`, `make picture-units`), with the standard
+(release 1.3.1, layout sources of commit `0727f12`, `make picture-units`), with the standard
 cells coloured by unit: the pass-through band and the intake, splice engine
 and register port in the north, the bank pairs with their channels and the
 head row across the middle, and the walkers, bank arbiters and lanes in the
@@ -24,60 +24,65 @@ repair buffers are grey.
 
 Release 1.3.1 is release 1.3 with the register port repaired and two
 constraints corrected, laid out once more at 0.800 ns for both speed grades
-(layout sources of commit `0181c8e`). It is **not signed off**: both whole
-runs fail one item, which stands in signoff/pending as a conflict between a
-locked limit and the bound that the interface states. Everything else passes
-at both grades.
+(layout sources of commit `0727f12`). It is **signed off** at both grades.
 
 - The change. After a management reset, the power-up reset included, a CMD
   write is refused (code 1) until ARG0, ARG1 and ARG2 have each been written
   since the reset. Before it, a CMD write that the host held over the reset
   ran on the arguments that the reset had cleared (doc/interface.rst, section
-  Commands). `mgmt_rst_n` to `reg_ack` is bounded instead of cut, and
-  `scan_en` is timed in shift mode. runs/register_port_repair.rst has the
-  fault, the runs and the figures.
+  Commands). `scan_en` is timed in shift mode, and `mgmt_rst_n` is bounded
+  to one core period at the input of the gate that drives `reg_ack`, where a
+  full false path stood before. runs/register_port_repair.rst has the fault
+  and the repair, and runs/reset_ack_bound.rst the bound.
 - `make signoff SIGNOFF_FLAGS=--record` in the working checkout at commit
-  `7c5834f`, with no uncommitted change, ran both configurations side by
-  side on one DEF (SHA-256 `22bef7c3`) in 77 minutes:
+  `c57a101`, with no uncommitted change, ran both configurations side by
+  side on one DEF (SHA-256 `263ecd07`) in 75 minutes:
 
-      SIGNOFF FAIL grayling_mgt (not signed off): 28 passed; failed: sdc; not applicable: frozen, antenna, levels, faults, record
-      SIGNOFF FAIL grayling_mgt_1250 (not signed off): 28 passed; failed: sdc; not applicable: frozen, antenna, levels, faults, record
+      SIGNOFF PASS grayling_mgt: 29 passed; not applicable: frozen, antenna, levels, faults, record
+      SIGNOFF PASS grayling_mgt_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-  The sdc check fails one item, `set_max_delay: 2.688 (at most 0.888)` and
-  `2.6 (at most 0.8)`. The limit of one core period on every maximum delay
-  cannot hold the bound from `mgmt_rst_n` to `reg_ack`, because the timer
-  takes `reg_ack`'s 1.8 ns output budget off a bound to that port. A bound
-  of one core period would fail that path by about 1 ns, so we keep the bound
-  that leaves one core period inside the block and list the item as pending.
   The routed-design gate, both clock reports, the pin check and the own
   checks passed after the runs.
-- A clean clone at `7c5834f` inside the workspace rebuilt the layout with
-  `make gds views` in 20.5 minutes, to the same DEF and the same LEF,
-  Liberty and manifest. Its own sign-off runs were not made, and no
-  `--release` run was made, since a pending item fails the release bars.
-- `.ci/run` in a clean clone at commit `dd8538e` passed its 17 steps in 33.7
-  minutes, with three drc draws beside it, and rebuilt the same DEF
-  (runs/ci.rst).
+- `make signoff SIGNOFF_FLAGS=--release` in a clean clone at commit
+  `bb1c0b2`, inside the workspace, rebuilt the same DEF (`263ecd07`) and its
+  views and gave SIGNOFF PASS for grayling_mgt_1250 (30 passed; not
+  applicable: frozen, antenna, levels, faults). Its grayling_mgt run was
+  killed by the machine's memory limit, because two drc draws and an early
+  sign-off run of ours stood beside it. The same command line,
+  `signoff run signoff/grayling_mgt.toml -j 6 --release`, run again in that
+  clone beside the 1250 run, gave SIGNOFF PASS for grayling_mgt (30 passed,
+  59 minutes). The routed-design gate, clock reports, pin check and own
+  checks of that make passed.
+- `.ci/run` was not run by us in a clean clone at this layout. The early
+  sign-off of the placed design, which CI runs, passed without pending rows
+  (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3).
 
-Figures are from the whole runs at `7c5834f` (runs/signoff.csv).
+The first layout of the repair (sources of `0181c8e`) failed the sdc limit
+of one core period on every maximum delay, because its bound ended at the
+`reg_ack` port and the timer takes the port's 1.8 ns output budget off such
+a bound. The bound now ends at the gate's input. Synthesis follows the
+constraints, so the change gave a new netlist, and the layout was built again
+from it.
+
+Figures are from the whole runs at `c57a101` (runs/signoff.csv).
 
 | target (the specification's) | limit | 1250 grade, 0.800 ns | 1.125 GHz, 0.888 ns | run |
 |---|---|---|---|---|
 | hop latency, uncontended | at most 5 cycles | 5 cycles, 4.0 ns | 5 cycles, 4.44 ns | bench `test=latency` |
 | first-copy latency | at most 9 cycles | 8 cycles, 6.4 ns | 8 cycles, 7.1 ns | bench `test=latency` |
 | sustained rate | at least 0.95 of min(walkers/10, 4) | 4.000 copies a cycle, 5.0 x 10^9 replications/s | 4.000, 4.5 x 10^9 replications/s | bench `test=workload` |
-| setup, func SS / TT / FF | at least 0 | +31.1 / +177.4 / +238.6 ps | +119.1 / +236.4 / +291.6 ps | slack |
-| setup, shift SS | at least 0 | +4,778.0 ps | the same | slack |
-| hold, both modes, SS / TT / FF | at least 0, +5 ps kept for the chip | func +19.0 / +10.6 / +6.1 ps, shift +17.4 / +10.6 / +6.1 ps | the same | slack |
-| port registers from the mean | 5% of the period | 25.0 ps (band 40.0 ps) | 25.0 ps (band 44.4 ps) | clocks |
-| longest maximum delay | one core period | 2.6 ns (`mgmt_rst_n` to `reg_ack`), pending | 2.688 ns, pending | sdc |
-| static IR drop, VDD / VSS | at most 3% | 2.00% / 2.16% (macros at 2.0 and 1.12 mW) | 1.80% / 1.95% (1.8 and 1.0 mW) | ir |
-| power at the workload | | 148.94 mW (124.77 mW in the macros, an estimate) | 134.41 mW (112.61 mW) | power |
-| synthesized cells | ceiling 146,000 | 73,053 (72,955 logic cells counted) | the same | size |
-| cell area, utilization after routing | | 13,973.9 um2, 64.5% of the core | the same | placement |
-| outline, pins | die 304.02 x 152.01 um, pins of 1.2 | equal: 1,628 of 1,628 pins, 57.15% starting utilization | the same | goals, `make check-pins` |
-| hold buffers | | 4,102 (856 on scan links, 494 on macro inputs) | the same | `make record-hold` |
-| SLVT share of instances | at most 32% | 16.34% of all, 18.53% of logic cells | the same | `make checks` |
+| setup, func SS / TT / FF | at least 0 | +35.5 / +171.2 / +225.4 ps | +122.5 / +224.2 / +278.4 ps | slack |
+| setup, shift SS | at least 0 | +4,797.1 ps | the same | slack |
+| hold, both modes, SS / TT / FF | at least 0, +5 ps kept for the chip | +13.8 / +10.1 / +6.4 ps | the same | slack |
+| port registers from the mean | 5% of the period | 25.6 ps (band 40.0 ps) | 25.6 ps (band 44.4 ps) | clocks |
+| longest maximum delay | one core period | 0.800 ns | 0.888 ns | sdc |
+| static IR drop, VDD / VSS | at most 3% | 2.19% / 2.06% (macros at 2.0 and 1.12 mW) | 1.97% / 1.86% (1.8 and 1.0 mW) | ir |
+| power at the workload | | 148.96 mW (124.77 mW in the macros, an estimate) | 134.44 mW (112.61 mW) | power |
+| synthesized cells | ceiling 146,000 | 73,458 (73,328 logic cells counted) | the same | size |
+| cell area, utilization after routing | | 14,036.1 um2, 64.6% of the core | the same | placement |
+| outline, pins | die 304.02 x 152.01 um, pins of 1.2 | equal: 1,628 of 1,628 pins, 57.24% starting utilization | the same | goals, `make check-pins` |
+| hold buffers | | 3,184 (722 on scan links, 176 on macro inputs) | the same | `make record-hold` |
+| SLVT share of instances | at most 32% | 18.34% of all, 20.88% of logic cells | the same | `make checks` |
 | scan chains, pass-through | 16 within 5%; 3 stages on 576 bits | 16 of 1,070 to 1,071 flops; 3 on all 576 | the same | `make checks` |
 | mutants caught | 85% of 30, 70% of 20 | 90.0%, 85.0% | 90.0%, 85.0% | mutants |
 | line and branch coverage | at least 90% | 99.42%, 99.19% | the same | coverage |
@@ -88,45 +93,40 @@ or whole sign-off run):
 
 | figure | 1.3.1 at 1.25 GHz | 1.3.1 at 1.125 GHz | 1.3 at 1.25 GHz | 1.3 at 1.125 GHz | 1.2 (layout of aa82284) | 1.1 (layout of 79901a3) |
 |---|---|---|---|---|---|---|
-| sign-off | not signed off (sdc pending) | not signed off (sdc pending) | signed off | signed off | signed off | signed off |
-| setup, func SS | +31.1 ps | +119.1 ps | +36.4 ps | +116.9 ps | +39.8 ps | +57.8 ps |
-| hold, FF / SS | +6.1 / +19.0 ps | +6.1 / +19.0 ps | +6.2 / +13.5 ps | +6.2 / +13.5 ps | +6.4 / +15.7 ps | +6.1 / +14.3 ps |
-| hold buffers | 4,102 | 4,102 | 2,428 | 2,428 | 2,691 (the 1.1 layout) | 2,691 |
-| cell area | 13,973.9 um2 | 13,973.9 um2 | 13,871.1 um2 | 13,871.1 um2 | 13,867.1 um2 | 13,820.1 um2 |
-| power at the workload | 148.94 mW | 134.41 mW | 148.80 mW | 134.29 mW | 134.29 mW | 134.27 mW |
-| IR drop VDD / VSS | 2.00% / 2.16% | 1.80% / 1.95% | 1.90% / 2.07% | 1.71% / 1.86% | 1.78% / 1.88% | 1.78% / 1.88% |
-| DRC windows read | 249 of 496 (4 draws) | the same GDS | 330 of 496 (12 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) |
+| sign-off | signed off | signed off | signed off | signed off | signed off | signed off |
+| setup, func SS | +35.5 ps | +122.5 ps | +36.4 ps | +116.9 ps | +39.8 ps | +57.8 ps |
+| hold, FF / SS | +6.4 / +13.8 ps | +6.4 / +13.8 ps | +6.2 / +13.5 ps | +6.2 / +13.5 ps | +6.4 / +15.7 ps | +6.1 / +14.3 ps |
+| hold buffers | 3,184 | 3,184 | 2,428 | 2,428 | 2,691 (the 1.1 layout) | 2,691 |
+| cell area | 14,036.1 um2 | 14,036.1 um2 | 13,871.1 um2 | 13,871.1 um2 | 13,867.1 um2 | 13,820.1 um2 |
+| power at the workload | 148.96 mW | 134.44 mW | 148.80 mW | 134.29 mW | 134.29 mW | 134.27 mW |
+| IR drop VDD / VSS | 2.19% / 2.06% | 1.97% / 1.86% | 1.90% / 2.07% | 1.71% / 1.86% | 1.78% / 1.88% | 1.78% / 1.88% |
+| DRC windows read | 100 of 496 (default draw) | the same GDS | 330 of 496 (12 draws) | the same GDS | 332 of 496 (12 draws) | 376 of 496 (29 draws) |
 
 Closed for 1.3.1 at both grades: the repair and its test (the locked
 bench's handshake run), function, latency and rate, setup and hold in both
 modes at every corner with 6 ps of hold kept for the chip, `scan_en` timed in
-shift mode, the port register band, electrical, clocks, routing, LVS, static
-IR drop, power, the outline and pins of 1.2, scan chains, the pass-through,
-the SLVT share, clock gating, equivalence, crossings, coverage, mutants and
-the views.
+shift mode, the bound from `mgmt_rst_n` to the `reg_ack` gate within one core
+period, the port register band, electrical, clocks, routing, LVS, static IR
+drop, power, the outline and pins of 1.2, scan chains, the pass-through, the
+SLVT share, clock gating, equivalence, crossings, coverage, mutants and the
+views. signoff/pending is empty.
 
 Open for 1.3.1:
 
-- The sdc item above, pending at both grades. The bound from `mgmt_rst_n`
-  to `reg_ack` is 2.688 ns (2.6 ns at 1.25 GHz) against the limit of one core
-  period on maximum delays, which was written for crossings and asynchronous
-  inputs into registers.
-- The layout takes 4,102 hold buffers against 1.3's 2,428, more in every
-  class. The one flow difference is the shift scenes, which now time every
-  capture path, and we have not yet traced which repairs they called for.
-- A comment in flow/global_route.tcl still says that the scan enable is held
-  constant in both modes. The file is a layout source, so the comment is
-  corrected with the next layout change.
-- The sampled DRC on the 1.3.1 GDS read 249 of the 496 windows in four
-  draws (the whole run's and seeds 2 to 4), all with 0 markers beyond the
-  stock classes. The 247 windows never read, 136 of them more than half over
-  the macros and 111 elsewhere, are listed in runs/drc_windows.rst.
-- No `make signoff` in a clean clone, and no release run.
-- The worst port register sits 25.0 ps from the mean against the 40.0 ps
-  band at 1.25 GHz, and hold at FF keeps 1.1 ps beyond the +5 ps for the
+- The layout takes 3,184 hold buffers against 1.3's 2,428, nearly all of the
+  difference in functional chains (2,270 against 1,545). The one flow
+  difference is the shift scenes, which now time every capture path, and we
+  have not traced which repairs they called for.
+- The sampled DRC on the 1.3.1 GDS read only its default draw, 100 of the
+  496 windows, with 0 markers beyond the stock classes. Draws with seeds 2
+  and 3 were stopped to give the release runs memory, so 396 windows stay
+  unread (runs/drc_windows.rst lists them).
+- The worst port register sits 25.6 ps from the mean against the 40.0 ps
+  band at 1.25 GHz, and hold at FF keeps 1.4 ps beyond the +5 ps for the
   chip.
 - The two whole runs side by side need most of the machine's 48 GB, so
-  `make signoff` wants the machine to itself.
+  `make signoff` wants the machine to itself; with other runs beside it one
+  whole run was killed.
 - The models, the `pt_in` delay cells and the errors run at 16 walkers stand
   as in 1.1 (section Release 1.1).
 
@@ -240,7 +240,7 @@ commit with the command below.
 
 | release | commit | command | configuration |
 |---|---|---|---|
-| 1.3.1 (not signed off) | `dd8538e` or later (layout sources of `0181c8e`), with both pending rows | `make signoff` (the sdc item stands pending) | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
+| 1.3.1 | `bb1c0b2` (layout sources of `0727f12`) | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
 | 1.3 | `3aa73ff` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_1250.toml and signoff/grayling_mgt.toml on one layout, side by side |
 | 1.2 | `10822ed` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt_counter_clear.toml (the 1.1 layout, then the ECO on it) |
 | 1.1 | `e1ca787` | `make signoff SIGNOFF_FLAGS=--release` | signoff/grayling_mgt.toml |
@@ -254,7 +254,8 @@ locked copy is found, it reports lock as not applicable. Each release's lock
 was judged in its own runs: the release runs of 1.0 (at `077024b`) and 1.1
 (at `e1ca787`) passed it, and for 1.2, whose release run stood outside the
 workspace, it passed in the whole sign-off run at `77811f4`. The release run
-of 1.3 (at `3aa73ff`) passed it with the bench of that time.
+of 1.3 (at `3aa73ff`) passed it with the bench of that time, and that of
+1.3.1 (at `bb1c0b2`) with the present locked copy.
 
 The functional ECO rules of release 1.2 (eco/eco.mk, tools/eco.mk and the
 flow's eco_patch, eco_cone, eco_design, eco_except and eco_windows scripts)
